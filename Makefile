@@ -45,10 +45,10 @@ gray-test:
 # ------------------------------------------------------------------
 
 bench-lane:
-	signoff run signoff/bas_lane.toml --only lock,design,bench -j $(SIGNOFF_J) --out build/signoff_ci/bas_lane_bench
+	signoff run signoff/bas_lane.toml --only lock,design,bench,coverage -j $(SIGNOFF_J) --out build/signoff_ci/bas_lane_bench
 
 bench-top:
-	signoff run signoff/bas_top.toml --only lock,design,bench -j $(SIGNOFF_J) --out build/signoff_ci/bas_top_bench
+	signoff run signoff/bas_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_J) --out build/signoff_ci/bas_top_bench
 
 mutants-lane:
 	signoff run signoff/bas_lane.toml --only mutants -j $(SIGNOFF_J) --out build/signoff_ci/bas_lane_mutants

@@ -10,14 +10,19 @@ LANE_RESULT  = $(LANE_WORK)/results/asap7/bas_lane/base
 LANE_LOGS    = $(LANE_WORK)/logs/asap7/bas_lane/base
 LANE_RTL_DIR ?= $(LANE_ROOT)/rtl/lane
 
-# The platform sets DONT_USE_CELLS itself, so the list is given whole on
-# the command line. DFFHQx4 has no scan twin.
+# The platform sets DONT_USE_CELLS and MAKE_TRACKS itself, so both are
+# given on the command line. DFFHQx4 has no scan twin. The partition's
+# tracks lay M4 through the regfile pins.
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# LANE_DRT_END_ITER caps the detailed router's iterations. It is a
+# diagnostic setting: a capped run ends with the markers it has left.
 LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) \
             LANE_RTL_DIR=$(abspath $(LANE_RTL_DIR)) \
-            DONT_USE_CELLS='$(LANE_DONT_USE)' NUM_CORES=6
+            DONT_USE_CELLS='$(LANE_DONT_USE)' NUM_CORES=6 \
+            MAKE_TRACKS=$(LANE_ROOT)/flow/bas_lane/make_tracks.tcl \
+            $(if $(LANE_DRT_END_ITER),DETAILED_ROUTE_END_ITERATION=$(LANE_DRT_END_ITER))
 
 # ------------------------------------------------------------------
 # Stage inputs
@@ -32,7 +37,7 @@ LANE_SYNTH_INPUTS = $(sort $(wildcard $(LANE_RTL_DIR)/*.sv)) \
                     $(addprefix $(LANE_ROOT)/rtl/lib/,bas_clock_gate.sv bas_reset_sync.sv bas_sync.sv bas_sram_deskew.sv) \
                     $(LANE_ROOT)/constraints/bas_lane.sdc $(call LANE_SECTION,synth)
 LANE_FLOORPLAN_INPUTS = $(LANE_WORK)/synth.sum $(call LANE_SECTION,floorplan) \
-                        $(addprefix $(LANE_ROOT)/flow/bas_lane/,floorplan_post.tcl pins.tcl macros.tcl pdn.tcl) \
+                        $(addprefix $(LANE_ROOT)/flow/bas_lane/,floorplan_post.tcl pins.tcl macros.tcl pdn.tcl make_tracks.tcl) \
                         $(LANE_ROOT)/flow/common/scan_swap.tcl
 LANE_PLACE_INPUTS = $(LANE_WORK)/floorplan.sum $(call LANE_SECTION,place) \
                     $(LANE_ROOT)/flow/bas_lane/place_post.tcl \
@@ -47,7 +52,7 @@ LANE_VIEWS_INPUTS = $(LANE_WORK)/final.sum $(LANE_ROOT)/flow/bas_lane/views.tcl
 
 define lane_sum
 	@mkdir -p $(dir $(1))
-	@{ cat $(2); echo '$(LANE_DONT_USE)'; } | sha256sum > $(1).new
+	@{ cat $(2); echo '$(LANE_DONT_USE)$(if $(3), $(3))'; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)) changed"; fi
 endef
 
@@ -75,10 +80,10 @@ $(LANE_WORK)/cts.sum: $(LANE_WORK)/place.sum lane-force lane-config
 	$(call lane_sum,$@,$(LANE_CTS_INPUTS))
 
 $(LANE_WORK)/route.sum: $(LANE_WORK)/cts.sum lane-force lane-config
-	$(call lane_sum,$@,$(LANE_ROUTE_INPUTS))
+	$(call lane_sum,$@,$(LANE_ROUTE_INPUTS),$(LANE_DRT_END_ITER))
 
 $(LANE_WORK)/eco.sum: $(LANE_WORK)/route.sum lane-force
-	$(call lane_sum,$@,$(LANE_ECO_INPUTS))
+	$(call lane_sum,$@,$(LANE_ECO_INPUTS),$(LANE_DRT_END_ITER))
 
 $(LANE_WORK)/final.sum: $(LANE_WORK)/eco.sum lane-force
 	$(call lane_sum,$@,$(LANE_FINAL_INPUTS))
@@ -126,13 +131,13 @@ $(LANE_WORK)/route.done: $(LANE_WORK)/cts.done $(LANE_WORK)/route.sum
 	$(LANE_ORFS) do-route
 	touch $@
 
-# Repair rounds on the routed database. The route stage keeps its own
-# database (5_3_fillcell.odb), and the ECO result becomes 5_route.odb, which
-# the finish steps read.
+# Vt swap ECO on the routed database. The route stage keeps its own
+# database (5_3_fillcell.odb), and the ECO result becomes 5_route.odb,
+# which the finish steps read.
 $(LANE_WORK)/eco.done: $(LANE_WORK)/route.done $(LANE_WORK)/eco.sum
 	rm -f $(LANE_RESULT)/5_4_eco.odb
 	$(LANE_ORFS) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_ODB=$(LANE_RESULT)/5_3_fillcell.odb ECO_OUT=$(LANE_RESULT)/5_4_eco.odb ECO_ROUNDS=2
+	  ECO_ODB=$(LANE_RESULT)/5_3_fillcell.odb ECO_OUT=$(LANE_RESULT)/5_4_eco.odb
 	cp $(LANE_RESULT)/5_4_eco.odb $(LANE_RESULT)/5_route.odb
 	touch $@
 

@@ -28,7 +28,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
            TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) TOP_LANE_GDS=$(TOP_LANE_GDS) \
-           DONT_USE_CELLS='$(TOP_DONT_USE)' NUM_CORES=4
+           DONT_USE_CELLS='$(TOP_DONT_USE)' NUM_CORES=10
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-route top-eco top-final \
         top-place-timing top-clock-report top-signoff top-clean
@@ -94,7 +94,7 @@ TOP_PLACE_INPUTS = $(TOP_WORK)/floorplan.sum $(call TOP_SECTION,place) $(TOP_FLO
 TOP_CTS_INPUTS   = $(TOP_WORK)/place.sum $(call TOP_SECTION,cts) \
                    $(addprefix $(TOP_FLOW)/,cts_pre.tcl cts_post.tcl) $(TOP_COMMON)/vt_swap.tcl
 TOP_ROUTE_INPUTS = $(TOP_WORK)/cts.sum $(call TOP_SECTION,route) $(TOP_COMMON)/vt_swap.tcl
-TOP_ECO_INPUTS   = $(TOP_WORK)/route.sum $(TOP_COMMON)/eco.tcl $(TOP_COMMON)/vt_swap.tcl
+TOP_ECO_INPUTS   = $(TOP_WORK)/route.sum $(TOP_COMMON)/eco.tcl
 TOP_FINAL_INPUTS = $(TOP_WORK)/eco.sum $(TOP_FLOW)/layer_rc.tcl $(TOP_LANE_GDS)
 
 define top_sum
@@ -174,13 +174,13 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/cts.done $(TOP_WORK)/route.sum
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Repair rounds on the routed database. The route stage keeps its own
+# Vt swap ECO on the routed database. The route stage keeps its own
 # database (5_3_fillcell.odb), and the ECO result becomes 5_route.odb, which
 # the finish steps read.
 $(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
 	rm -f $(TOP_RESULT)/5_4_eco.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_OUT=$(TOP_RESULT)/5_4_eco.odb ECO_ROUNDS=2
+	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_OUT=$(TOP_RESULT)/5_4_eco.odb
 	cp $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/5_route.odb
 	touch $@
 

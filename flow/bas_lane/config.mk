@@ -48,12 +48,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Sized by flow/bas_lane/core_size.py from the first synthesis (11,468
 # cells, 2,460 flops): cells after the scan swap, taps and both regfiles
-# at 52% of the core, in the plan's 64 x 105 proportion. The core's top
-# edge lies 4 nm above the last row, where the regfile pins are centred on
-# the M4 tracks, and its west edge two sites in, where no M3 or M5 track
-# crosses the mirrored regfile's pins.
+# at 52% of the core, in the plan's 64 x 105 proportion. The core's west
+# edge lies two sites in, where no M3 or M5 track crosses the mirrored
+# regfile's pins.
 export DIE_AREA  = 0 0 54.486 88.020
-export CORE_AREA = 1.188 1.080 53.406 86.944
+export CORE_AREA = 1.188 1.080 53.406 86.940
 
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X   = 2.0

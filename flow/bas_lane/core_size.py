@@ -22,8 +22,6 @@ ROW_UM = 0.270
 TAP_DISTANCE_UM = 25.0
 M3_PITCH_NM = 36
 M3_OFFSET_NM = 9
-M4_PITCH_NM = 48
-M4_OFFSET_NM = 12
 M5_PITCH_NM = 48
 M5_OFFSET_NM = 12
 SITE_NM = 54
@@ -72,18 +70,9 @@ core_height = math.ceil(width * ASPECT / ROW_UM) * ROW_UM
 die_width = core_width + 2 * MARGIN_UM
 die_height = core_height + 2 * MARGIN_UM
 
-# The regfiles are flush with the core's top edge, and their M4 pins must
-# sit centred on the M4 tracks, or the router cannot reach some of them.
-# Rows fill whole from the bottom, so the top edge is raised above the last
-# row by the few nm that centre the pins; no row grid allows both.
 regfile = masters["fakeregfile_64x64"]
 pin_box = next(term.getMPins()[0].getGeometry()[0] for term in regfile.getMTerms()
                if term.getSigType() == "SIGNAL")
-pin_from_top = regfile.getHeight() - (pin_box.yMin() + pin_box.yMax()) // 2
-top = round((MARGIN_UM + core_height) * dbu)
-while (top - pin_from_top - M4_OFFSET_NM) % M4_PITCH_NM:
-    top += 1
-core_top = top / dbu
 
 # The west regfile is mirrored, so its pins end its east edge. The west
 # edge of the core moves in by whole sites until no M3 or M5 track crosses
@@ -107,4 +96,4 @@ print(f"cells {cells}, flops {flops}, cell area after scan swap {cell_area:.1f} 
 print(f"macros {macro_area:.1f} um2, taps about {taps:.0f} ({taps * area(tap):.1f} um2)")
 print(f"core {core_width:.3f} x {core_height:.3f} um at {100 * total / (core_width * core_height):.1f}%")
 print(f"export DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}")
-print(f"export CORE_AREA = {core_west:.3f} {MARGIN_UM:.3f} {die_width - MARGIN_UM:.3f} {core_top:.3f}")
+print(f"export CORE_AREA = {core_west:.3f} {MARGIN_UM:.3f} {die_width - MARGIN_UM:.3f} {die_height - MARGIN_UM:.3f}")

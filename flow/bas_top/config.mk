@@ -144,4 +144,4 @@ export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
 
 export SKIP_REPORT_METRICS = 1
-export NUM_CORES           = 4
+export NUM_CORES           = 10
