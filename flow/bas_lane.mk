@@ -46,7 +46,7 @@ LANE_CTS_INPUTS = $(LANE_WORK)/place.sum $(call LANE_SECTION,cts) $(LANE_ROOT)/f
                   $(addprefix $(LANE_ROOT)/flow/common/,cts_pre.tcl cts_post.tcl vt_swap.tcl)
 
 LANE_ROUTE_INPUTS = $(LANE_WORK)/cts.sum $(call LANE_SECTION,route) $(LANE_ROOT)/flow/common/vt_swap.tcl
-LANE_ECO_INPUTS   = $(LANE_WORK)/route.sum $(LANE_ROOT)/flow/common/eco.tcl
+LANE_ECO_INPUTS   = $(LANE_WORK)/route.sum $(addprefix $(LANE_ROOT)/flow/common/,eco_extract.tcl eco.tcl)
 LANE_FINAL_INPUTS = $(LANE_WORK)/eco.sum
 LANE_VIEWS_INPUTS = $(LANE_WORK)/final.sum $(LANE_ROOT)/flow/bas_lane/views.tcl
 
@@ -135,9 +135,11 @@ $(LANE_WORK)/route.done: $(LANE_WORK)/cts.done $(LANE_WORK)/route.sum
 # database (5_3_fillcell.odb), and the ECO result becomes 5_route.odb,
 # which the finish steps read.
 $(LANE_WORK)/eco.done: $(LANE_WORK)/route.done $(LANE_WORK)/eco.sum
-	rm -f $(LANE_RESULT)/5_4_eco.odb
+	rm -f $(LANE_RESULT)/5_4_eco.odb $(LANE_RESULT)/eco.spef
+	$(LANE_ORFS) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_ODB=$(LANE_RESULT)/5_3_fillcell.odb ECO_SPEF=$(LANE_RESULT)/eco.spef
 	$(LANE_ORFS) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_ODB=$(LANE_RESULT)/5_3_fillcell.odb ECO_OUT=$(LANE_RESULT)/5_4_eco.odb
+	  ECO_ODB=$(LANE_RESULT)/5_3_fillcell.odb ECO_SPEF=$(LANE_RESULT)/eco.spef ECO_OUT=$(LANE_RESULT)/5_4_eco.odb
 	cp $(LANE_RESULT)/5_4_eco.odb $(LANE_RESULT)/5_route.odb
 	touch $@
 

@@ -94,7 +94,7 @@ TOP_PLACE_INPUTS = $(TOP_WORK)/floorplan.sum $(call TOP_SECTION,place) $(TOP_FLO
 TOP_CTS_INPUTS   = $(TOP_WORK)/place.sum $(call TOP_SECTION,cts) \
                    $(addprefix $(TOP_FLOW)/,cts_pre.tcl cts_post.tcl) $(TOP_COMMON)/vt_swap.tcl
 TOP_ROUTE_INPUTS = $(TOP_WORK)/cts.sum $(call TOP_SECTION,route) $(TOP_COMMON)/vt_swap.tcl
-TOP_ECO_INPUTS   = $(TOP_WORK)/route.sum $(TOP_COMMON)/eco.tcl
+TOP_ECO_INPUTS   = $(TOP_WORK)/route.sum $(TOP_COMMON)/eco_extract.tcl $(TOP_COMMON)/eco.tcl
 TOP_FINAL_INPUTS = $(TOP_WORK)/eco.sum $(TOP_FLOW)/layer_rc.tcl $(TOP_LANE_GDS)
 
 define top_sum
@@ -178,9 +178,11 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/cts.done $(TOP_WORK)/route.sum
 # database (5_3_fillcell.odb), and the ECO result becomes 5_route.odb, which
 # the finish steps read.
 $(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
-	rm -f $(TOP_RESULT)/5_4_eco.odb
+	rm -f $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/eco.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_SPEF=$(TOP_RESULT)/eco.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_OUT=$(TOP_RESULT)/5_4_eco.odb
+	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_SPEF=$(TOP_RESULT)/eco.spef ECO_OUT=$(TOP_RESULT)/5_4_eco.odb
 	cp $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/5_route.odb
 	touch $@
 

@@ -8,7 +8,8 @@
 # routed database with new cells routed every net again over the old
 # wires (280,000 markers in the partition), so no repair here adds cells or
 # moves a pin. Hold is repaired at the tree and global route; a hold miss
-# left here is reported and stands. ECO_ODB is read and ECO_OUT written.
+# left here is reported and stands. ECO_ODB and ECO_SPEF are read and
+# ECO_OUT written.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
@@ -18,13 +19,11 @@ read_sdc $::env(LANE_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
-set spef  $::env(RESULTS_DIR)/eco.spef
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# ECO_SPEF comes from eco_extract.tcl, since extraction in this session
+# would drop the router's patch wires from the database written here.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 proc eco_summary {label} {
