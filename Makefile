@@ -94,8 +94,10 @@ scan-shift-lane:
 scan-shift-top:
 	tests/scan_shift/run.sh bas_top $(CHECK_TOP_ODB) $(CHECK_LANE_ODB)
 
-# Flat timing reads the final netlists and SPEF when they are given as
-# FLAT_TOP_NETLIST, FLAT_LANE_NETLIST and FLAT_{TOP,LANE}_SPEF_{SS,FF}.
+# Flat timing reads each level's netlist and, from a routed database, its
+# extracted SPEF, or the FLAT_TOP_NETLIST, FLAT_LANE_NETLIST and
+# FLAT_{TOP,LANE}_SPEF_{SS,FF} given. A placed database gives no SPEF and
+# is timed with ideal clocks.
 FLAT_WORK         ?= build/flat_timing
 FLAT_TOP_NETLIST  ?= $(FLAT_WORK)/bas_top.v
 FLAT_LANE_NETLIST ?= $(FLAT_WORK)/bas_lane.v
@@ -103,20 +105,35 @@ export FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_TOP_SPEF_SS FLAT_TOP_SPEF_FF FLAT
 
 $(FLAT_WORK)/bas_top.v: $(CHECK_TOP_ODB)
 	mkdir -p $(FLAT_WORK)
-	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(FLAT_WORK)/write_top.tcl
-	openroad -exit -no_init $(FLAT_WORK)/write_top.tcl > $(FLAT_WORK)/write_top.log 2>&1
+	PARASITICS_ODB=$< PARASITICS_NETLIST=$@ PARASITICS_SPEF=$(FLAT_WORK)/bas_top.spef \
+	  openroad -exit -no_init -threads 3 flow/common/write_parasitics.tcl > $(FLAT_WORK)/write_top.log 2>&1 \
+	  || { tail -n 20 $(FLAT_WORK)/write_top.log; rm -f $@; exit 1; }
 
 $(FLAT_WORK)/bas_lane.v: $(CHECK_LANE_ODB)
 	mkdir -p $(FLAT_WORK)
-	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(FLAT_WORK)/write_lane.tcl
-	openroad -exit -no_init $(FLAT_WORK)/write_lane.tcl > $(FLAT_WORK)/write_lane.log 2>&1
+	PARASITICS_ODB=$< PARASITICS_NETLIST=$@ PARASITICS_SPEF=$(FLAT_WORK)/bas_lane.spef \
+	  openroad -exit -no_init -threads 3 flow/common/write_parasitics.tcl > $(FLAT_WORK)/write_lane.log 2>&1 \
+	  || { tail -n 20 $(FLAT_WORK)/write_lane.log; rm -f $@; exit 1; }
 
+# A SPEF not given is the one extracted with the netlist, where there is one
 flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST)
+	mkdir -p $(FLAT_WORK)
+	for level in top lane; do \
+	  netlist=FLAT_$${level^^}_NETLIST; \
+	  for corner in SS FF; do \
+	    name=FLAT_$${level^^}_SPEF_$$corner; \
+	    if [ -z "$${!name}" ] && [ "$${!netlist}" = $(FLAT_WORK)/bas_$$level.v ] \
+	       && [ -s $(FLAT_WORK)/bas_$$level.spef ]; then \
+	      export $$name=$(FLAT_WORK)/bas_$$level.spef; \
+	    fi; \
+	  done; \
+	done; \
 	status=0; \
 	for mode in func shift; do \
+	  rm -f $(FLAT_WORK)/flat_$$mode.rpt; \
 	  FLAT_MODE=$$mode FLAT_REPORT=$(FLAT_WORK)/flat_$$mode.rpt \
 	    sta -exit flow/common/flat_timing.tcl > $(FLAT_WORK)/flat_$$mode.log 2>&1 || status=1; \
-	  cat $(FLAT_WORK)/flat_$$mode.rpt || status=1; \
+	  cat $(FLAT_WORK)/flat_$$mode.rpt || { grep -h "^Error" $(FLAT_WORK)/flat_$$mode.log; status=1; }; \
 	done; \
 	exit $$status
 

@@ -23,6 +23,42 @@ set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 read_spef $::env(REPORT_SPEF)
+
+# A SPEF of another design or an older database reads with warnings only,
+# so its design name and coverage are checked.
+set spef [open $::env(REPORT_SPEF)]
+set spef_design ""
+while {$spef_design eq "" && [gets $spef line] >= 0} {
+  regexp {^\*DESIGN\s+"?([^"\s]+)} $line -> spef_design
+}
+close $spef
+if {$spef_design ne [[ord::get_db_block] getName]} {
+  error "report_gray.tcl: $::env(REPORT_SPEF) is a SPEF of '$spef_design', not of [[ord::get_db_block] getName]"
+}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  error "report_gray.tcl: no parasitic annotation report"
+}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > 1} {
+    lappend unannotated $name
+  }
+}
+# OpenROAD's SPEF reader cannot match an instance whose name holds a
+# slash (clock gates cloned by the tree), so up to 0.1% of the nets may
+# go without parasitics. They are listed.
+if {[llength $unannotated] > 0.001 * [llength [[ord::get_db_block] getNets]]} {
+  error "report_gray.tcl: [llength $unannotated] connected drivers without parasitics, first [lrange $unannotated 0 4]"
+}
+if {[llength $unannotated]} {
+  puts "report_gray.tcl: [llength $unannotated] connected drivers without parasitics: $unannotated"
+}
 unset_timing_derate
 
 set delay_limit  $::env(REPORT_GRAY_DELAY)

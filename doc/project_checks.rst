@@ -1,0 +1,269 @@
+.. ------------------------------------------------------------------
+.. project_checks.rst : Own checks, their limits and failing runs
+.. ------------------------------------------------------------------
+
+=============================
+Ravellin-BAS project checks
+=============================
+
+Beside the sign-off command, the tile has short checks of its own for what
+that command does not measure: the pointer code, four-state reset
+behaviour, scan shift, flat timing across the partitions, the SLVT share,
+the partition floorplan, and the clock and Gray pointer targets. Each check
+exits non-zero on a miss, and on any input it cannot read. Each one was run
+once on a good input and once on a bad one, and both results are recorded
+here.
+
+1 Inputs
+========
+
+The back-end checks were run on copies of the databases below, never on the
+flow's own work areas. Parasitics come from OpenRCX with the platform's
+extraction rules, which hold one corner, so one SPEF serves SS and FF.
+
+=====================  ===========================================================
+Input                  Content
+=====================  ===========================================================
+Routed partition       bas_lane after detailed route and fill (5_3_fillcell.odb)
+Placed partition       bas_lane after detailed placement (3_place.odb)
+Routed top             bas_top routed on stand-in partition views written after
+                       the partition's clock tree, with those views
+Placed top             an earlier bas_top placement (3_place.odb)
+Partition SPEF         extracted from the routed partition, 13,829 nets
+Top SPEF               extracted from the routed top, 31,468 nets
+=====================  ===========================================================
+
+2 Checks and their runs
+=======================
+
+The table gives each check with its make target, what it reads, its limit,
+the bad input on which it was seen to fail, the result of that run, and the
+input on which it last passed. A bad input is a modified copy of a good one,
+or a limit made impossible from the command line. No committed file was
+changed to make a check fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 20 18 16
+
+   * - Target
+     - Reads
+     - Limit
+     - Bad input
+     - Result on the bad input
+     - Last passed on
+   * - gray-test
+     - eb_fifo.sv and the lane package at depths 6, 8 and 10
+     - Every pointer step and wrap changes one bit
+     - Package copy whose code offset is 0, so the plain reflected code
+       wraps
+     - FAIL at depths 6 and 10, 6 errors each (1110 to 0000 changes 3 bits)
+     - RTL of the working tree, 3 depths, 0 errors
+   * - four-state
+     - RTL of designs/bas_top.json
+     - No unknown tx_valid, tx_first, tx_last, apb_pready or apb_pslverr
+       after any reset
+     - RTL copy (RTL_ROOT) with the reset of tx_valid removed
+     - FAIL, 3,905 of 3,905 samples unknown
+     - RTL of the working tree, 0 of 3,905 unknown
+   * - four-state-netlist
+     - Netlists of the top and partition databases
+     - As four-state
+     - Routed top netlist with the tx_valid flop fed from its own output
+     - FAIL, 3,905 of 3,905 samples unknown
+     - Routed top and routed partition, 0 of 3,905 unknown
+   * - scan-shift-lane
+     - Partition database
+     - Every chain returns a random pattern after its length, in shift mode
+     - Routed partition netlist with the scan enable of one chain flop
+       (u_block_lock rx_data_q[75]) tied low
+     - FAIL, chain 0 unknown from sample 2,359 on, 65 errors
+     - Routed partition, chains of 2,359 and 369 flops, 0 errors
+   * - scan-shift-top
+     - Top and partition databases
+     - As scan-shift-lane, 20 chains
+     - Routed top with the partition netlist above
+     - FAIL, the eight lane-clock chains unknown, 520 errors
+     - Routed top and routed partition, 20 chains (566 to 2,359 flops),
+       0 errors
+   * - flat-timing
+     - Netlists and SPEF of both levels, constraints/bas_top.sdc
+     - Setup and hold WNS of every clock at least 0 ps at SS and FF, func
+       and shift
+     - Top SPEF given as the partition's; a partition SPEF holding half its
+       nets; top netlist without u_lane5; an empty partition netlist;
+       routed top with placed partition
+     - Error before timing in every case: "a SPEF of 'bas_top', bas_lane
+       expected", "55,301 connected drivers without parasitics", "7
+       partitions linked, 8 expected", "u_lane0 has no cells",
+       "parasitics at ss for one level only"
+     - Not passed yet. Routed top and partition: core_clk -6.9 ps setup
+       at SS and -2.2 ps hold at FF (section 3)
+   * - targets-lane
+     - Partition database
+     - SLVT at most 28% of logic cells, utilization 52% +/- 4%
+     - Placed partition copy with 926 RVT cells made SLVT; the limit set to
+       40% with --utilization
+     - FAIL, SLVT 35.3%; FAIL, utilization 54.7% against 40%
+     - Placed partition, SLVT 27.5%, utilization 54.7%
+   * - targets-top
+     - Top database
+     - SLVT at most 28% of logic cells
+     - Routed top copy with half its RVT cells made SLVT
+     - FAIL, SLVT 42.4%
+     - Routed top, SLVT 0.1%
+   * - lane-check-floorplan
+     - Placed partition database, flow/bas_lane/config.mk
+     - Utilization, regfile orientation, corner, halo and pin edge, pin
+       sides and layers, routing layers, chains
+     - Placed partition copy with u_ram_lo turned from MY to R0
+     - FAIL, 5 failures (orientation, corner, pin edge, open space 8.4 um,
+       112 rows and 923 cells in the halo)
+     - Placed partition
+   * - lane-clock-report
+     - Routed partition, its SPEF, constraints/bas_lane.sdc
+     - core_clk at most 200 ps and 40 ps skew, lane_clk 350 ps and 80 ps,
+       rx_* capture clock 280 ps; Gray bus delay 800 ps, spread 250 ps
+     - The top's SPEF; a partition SPEF holding half its nets; every limit
+       set below the measured figure
+     - Error "a SPEF of 'bas_top', not of bas_lane"; error "6,633
+       connected drivers without parasitics"; FAIL with 5 clock and 4 Gray
+       failures
+     - Routed partition at typical and fast. At slow the core clock misses
+       (208.0 ps against 200 ps)
+   * - top-clock-report
+     - Routed top, its SPEF, the partition views
+     - Every core_clk sink at most 590 ps with 100 ps skew, the top's own
+       sinks within 40 ps, partition pins at most 350 ps within 20 ps
+     - The partition's SPEF
+     - Error "a SPEF of 'bas_lane', not of bas_top"
+     - Not passed yet. Routed top: top sinks 404.8 to 566.4 ps at slow, skew
+       161.7 ps (u_map1 SRAM clock pin latest)
+
+The scripts behind the last two rows are flow/common/report_clocks.tcl and
+flow/common/report_gray.tcl for the partition, and
+flow/bas_top/report_clocks.tcl for the top. They were run with ORFS's run
+target and the level's configuration, as the make targets run them, but on
+the databases of section 1.
+
+3 Flat timing
+=============
+
+Flat timing links the top netlist with the partition netlist, reads the
+top's SPEF and the partition's SPEF once for each of the eight instances,
+and reports the worst slack of the paths that each clock launches and
+captures. With a routed database the target extracts the SPEF itself. A
+placed database gives no SPEF, and the run then uses ideal clocks and no
+parasitics.
+
+The routed top and partition gave the worst slacks below, in ps. A lane
+row gives the worst of the eight lane clocks, which agreed to within 0.3 ps
+in func mode and 200 ps in shift mode.
+
+=============  ======  ==========  =========  ===========  ==========
+Clock          Corner  Func setup  Func hold  Shift setup  Shift hold
+=============  ======  ==========  =========  ===========  ==========
+apb_pclk       SS          3652.8       18.2       3777.4        44.3
+apb_pclk       FF          4085.3        3.4       4169.7        16.9
+core_clk       SS            -6.9       12.0       8995.9        37.2
+core_clk       FF           163.8       -2.2       9170.7        -2.2
+lane0 to 7     SS          3257.3       38.7       7212.7        38.7
+lane0 to 7     FF          3228.5       10.9       7410.4        12.0
+=============  ======  ==========  =========  ===========  ==========
+
+The core clock's setup miss ends at u_tx_port count_q[1], and its hold miss
+at the address pin addr_in[7] of the frame bank SRAM u_bank_b_high, both in
+the top's own logic.
+
+The same paths inside one partition were timed flat and with the partition
+alone (its netlist, its SPEF and constraints/bas_lane.sdc, with the same
+libraries). The table takes the worst register-to-register path of each
+clock in the partition alone and times it in u_lane0 and u_lane7 flat.
+
+=========  ======  =====  ========  ========  ========  ==================================================
+Clock      Corner  Check  Alone ps  u_lane0   u_lane7   Path
+=========  ======  =====  ========  ========  ========  ==================================================
+core_clk   SS      setup     422.3     425.3     425.4  u_eb rd_select_q[5] to rd_data_q[73]
+core_clk   SS      hold       40.8      40.8      40.8  eb_reset_seen_q to u_eb rd_gray_q[0] SI
+core_clk   FF      hold        6.8       7.2       7.4  u_eb rd_data_q[90] to u_ram_hi wdata_in[26]
+lane_clk   SS      setup    3821.8    3821.8    3821.8  u_block_lock offset_q[1] to window_count_q[3]
+lane_clk   SS      hold       38.7      38.7      38.7  u_rst_sync_lane catch_n[1] to plain_n[0]
+lane_clk   FF      hold        9.1      10.9      10.9  u_crc_check eb_entry_q[24] to u_eb g_entry[1] D
+=========  ======  =====  ========  ========  ========  ==================================================
+
+Paths inside a partition come out within 3.1 ps of the partition alone,
+and never worse.
+
+The make target took 956 s and 1,031 s in two runs on a shared machine,
+with 3.5 GB at most. Writing both netlists and extracting both SPEF files
+took 50 s of that, func mode 10 to 13 minutes and shift mode 6 to 10. On
+the placed databases, without parasitics, the target took 147 s.
+
+4 Faults found and fixed
+========================
+
+Running the checks on routed data found three faults, each fixed in the
+script concerned and run again on both inputs.
+
+Flat timing kept the parasitics of one partition only. In this OpenSTA, a
+read_spef without -name replaces the corner's parasitics, so each of the
+eight partition reads dropped the one before, and the top's own. The
+partitions are now read into the set that the top's read made, and the run
+stops if any connected driver is left without parasitics. Before the fix,
+123,497 drivers had none. That check itself first passed a partition SPEF
+holding half its nets, because with_output_to_variable runs its command in
+a scope of its own and hides the error there. The command is now built
+beforehand and the report's summary line is required, and the half SPEF
+stops the run with 55,301 drivers without parasitics.
+
+The partition's clock and Gray reports passed with the top's SPEF. Read
+against the partition, it annotated almost nothing and only gave warnings,
+so every arrival fell (lane_clk skew 1.2 ps) and both reports passed. The
+top's clock report, given the partition's SPEF, put its SRAM clock pins
+175 ps early (270.1 ps against 445.1 ps at typical) and missed its skew
+limit by 0.6 ps only. The three scripts now stop when the SPEF names another
+design, or when more than 0.1% of the nets have a connected driver without
+parasitics. A partition SPEF holding half its nets left 6,633 such drivers
+and stopped both partition reports. The margin is there because OpenROAD's
+SPEF reader cannot match an instance whose name holds a slash. On the routed
+top, the two clock gates that the tree cloned in u_apb_regs leave 12
+drivers of 31,468 nets without parasitics, and the report lists them.
+OpenSTA matches them when it reads the written netlist, so flat timing
+allows none.
+
+The flat-timing target wrote its logs into its work folder without making
+it, so a run on given netlists failed before timing for that reason alone.
+It now makes the folder first.
+
+5 Misses on the current data
+============================
+
+These are results of the checks, not faults in them.
+
+===============================  ==============================================
+Check                            Miss
+===============================  ==============================================
+flat-timing                      core_clk setup -6.9 ps at SS (func), hold
+                                 -2.2 ps at FF (func and shift)
+targets-lane, floorplan check    routed partition utilization 59.7%, against
+                                 52% +/- 4% (54.7% when placed)
+lane-clock-report                core_clk insertion 208.0 ps at slow, against
+                                 the plan's 200 ps for the partition
+top-clock-report                 top sink skew 150.8 to 161.7 ps, against
+                                 40 ps, and every-sink skew against 100 ps
+===============================  ==============================================
+
+6 Not covered
+=============
+
+The flat run times only paths launched and captured by one clock. In the
+flat netlist the top's bound on each partition's lane_rst_n pin does not
+apply, since that pin is no longer an endpoint, so the wire to it is not
+bounded there. The SRAM models have a typical view only, so SS and FF read
+the same macro timing. The top's figures rest on stand-in partition views
+and are estimates. The check of annotated drivers skips drivers on top-level
+ports. targets.py and check_floorplan.py stop with an abort (exit 134), not
+a message, when the database file is missing. At FF, OpenSTA cannot match
+the arcs of seven RVT cells of the platform's FF library (XOR2, XNOR2 and
+HAxp5 sizes) to the same cells at SS (warning 1111), and the FF timing of
+those arcs was not examined further.
