@@ -91,10 +91,17 @@ set lane_outside [at_mean_arrival lane_clk]
 # ------------------------------------------------------------------
 
 # The PHY word is valid 300 to 1800 ps after the lane clock edge at the
-# pin, so it is timed against the pin and not against the tree.
+# pin, so it is timed against the pin and not against the tree. In shift
+# mode the tester drives it, and the same window counts from the tree like
+# every other port.
 set rx_ports [get_ports {rx_data[*] rx_valid}]
-set_input_delay -clock lane_clk -max 1800 $rx_ports
-set_input_delay -clock lane_clk -min 300  $rx_ports
+if {$sdc_mode eq "shift"} {
+  set_input_delay {*}$lane_outside -max 1800 $rx_ports
+  set_input_delay {*}$lane_outside -min 300  $rx_ports
+} else {
+  set_input_delay -clock lane_clk -max 1800 $rx_ports
+  set_input_delay -clock lane_clk -min 300  $rx_ports
+}
 
 # ------------------------------------------------------------------
 # Deskew and status interface, core clock
@@ -133,9 +140,11 @@ set_output_delay {*}$core_outside -min 0   $core_outputs
 
 # lane_rst_n is asynchronous. Its delay counts from the lane clock so that
 # the bounds below have a start, and in shift mode it reaches the flops
-# through the reset bypass as ordinary lane-domain data.
+# through the reset bypass as ordinary lane-domain data. There it keeps
+# 200 ps, since the 800 ps bound to the reset synchronizers counts from
+# the tree and already spends about 220 ps of insertion.
 if {$sdc_mode eq "shift"} {
-  set lane_reset_max 500
+  set lane_reset_max 200
 } else {
   set lane_reset_max 0
 }

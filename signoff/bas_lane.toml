@@ -52,7 +52,7 @@ input_ns = [0.30, 1.80]
 [[timing.port]]
 name     = "lane_rst_n"
 modes    = ["shift"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.2]
 
 [[timing.port]]
 name      = "scan_*"
