@@ -65,3 +65,13 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - lane-c1.rst
+   * - lane-r1
+     - 4254de8 flow, 8f8ce48 sign-off
+     - bas_lane
+     - routed, ECO, GDS, views, full sign-off
+     - -8.7 / -8.7 (sign-off, func SS)
+     - +6.8
+     - 0
+     - 0 (router); sign-off drc passes
+     - 2,182
+     - lane-r1.rst
