@@ -131,7 +131,8 @@ $(LANE_WORK)/route.done: $(LANE_WORK)/cts.done $(LANE_WORK)/route.sum
 	$(LANE_ORFS) do-route
 	touch $@
 
-# Vt swap ECO on the routed database. The route stage keeps its own
+# Vt swap ECO on the routed database, with sign-off's slew limit of
+# 320 ps. The route stage keeps its own
 # database (5_3_fillcell.odb), and the ECO result becomes 5_route.odb,
 # which the finish steps read.
 $(LANE_WORK)/eco.done: $(LANE_WORK)/route.done $(LANE_WORK)/eco.sum
@@ -139,7 +140,8 @@ $(LANE_WORK)/eco.done: $(LANE_WORK)/route.done $(LANE_WORK)/eco.sum
 	$(LANE_ORFS) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_ODB=$(LANE_RESULT)/5_3_fillcell.odb ECO_SPEF=$(LANE_RESULT)/eco.spef
 	$(LANE_ORFS) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_ODB=$(LANE_RESULT)/5_3_fillcell.odb ECO_SPEF=$(LANE_RESULT)/eco.spef ECO_OUT=$(LANE_RESULT)/5_4_eco.odb
+	  ECO_ODB=$(LANE_RESULT)/5_3_fillcell.odb ECO_SPEF=$(LANE_RESULT)/eco.spef ECO_OUT=$(LANE_RESULT)/5_4_eco.odb \
+	  ECO_SETUP_KEEP=50 ECO_HOLD_MARGIN=10 ECO_MAX_SLEW=320
 	cp $(LANE_RESULT)/5_4_eco.odb $(LANE_RESULT)/5_route.odb
 	touch $@
 

@@ -174,7 +174,8 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/cts.done $(TOP_WORK)/route.sum
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Vt swap ECO on the routed database. The route stage keeps its own
+# Vt swap ECO on the routed database, with sign-off's slew limit of
+# 320 ps. The route stage keeps its own
 # database (5_3_fillcell.odb), and the ECO result becomes 5_route.odb, which
 # the finish steps read.
 $(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
@@ -182,7 +183,8 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_SPEF=$(TOP_RESULT)/eco.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_SPEF=$(TOP_RESULT)/eco.spef ECO_OUT=$(TOP_RESULT)/5_4_eco.odb
+	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_SPEF=$(TOP_RESULT)/eco.spef ECO_OUT=$(TOP_RESULT)/5_4_eco.odb \
+	  ECO_SETUP_KEEP=50 ECO_HOLD_MARGIN=10 ECO_MAX_SLEW=320
 	cp $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/5_route.odb
 	touch $@
 
