@@ -157,8 +157,8 @@ set_input_delay {*}$lane_outside -min 0 [get_ports lane_rst_n]
 
 # Chains run between the tile's west-edge scan ports and the partition
 # without a register, so half of the cycle goes to the top's wiring.
-set lane_half [expr {$lane_period / 2}]
-set core_half [expr {$core_period / 2}]
+set lane_half [expr {$lane_period / 2.0}]
+set core_half [expr {$core_period / 2.0}]
 set_input_delay  {*}$lane_outside -max $lane_half [get_ports {scan_in[0]}]
 set_input_delay  {*}$lane_outside -min 0          [get_ports {scan_in[0]}]
 set_output_delay {*}$lane_outside -max $lane_half [get_ports {scan_out[0]}]

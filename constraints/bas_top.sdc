@@ -148,7 +148,7 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # west edge to partitions up to 500 um away without a register.
 proc scan_budget {bits clock period} {
   set outside [at_mean_arrival $clock]
-  set budget  [expr {$period / 5}]
+  set budget  [expr {$period / 5.0}]
   foreach bit $bits {
     set_input_delay  {*}$outside -max $budget [get_ports "scan_in[$bit]"]
     set_input_delay  {*}$outside -min 0       [get_ports "scan_in[$bit]"]
@@ -171,7 +171,7 @@ scan_budget 19 apb_pclk $apb_period
 # paths get ten core cycles for setup. The APB domain's branch is left
 # untimed, since its 10 ns clock is the tester's cycle itself.
 if {$sdc_mode eq "flow"} {
-  set core_half [expr {$core_period / 2}]
+  set core_half [expr {$core_period / 2.0}]
   set_input_delay {*}$core_outside -max $core_half [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0          [get_ports scan_en]
   set_multicycle_path -setup 10 -from [get_ports scan_en]

@@ -17,6 +17,8 @@ odb   = "build/bas_top/results/asap7/bas_top/base/6_final.odb"
 gds   = "build/bas_top/results/asap7/bas_top/base/6_final.gds"
 
 [power]
+# The workload loads the map at the sign-off period of the APB clock
+workload = "test=workload +apb_load_ns=10"
 # The M8 and M9 mesh is fed from bumps on a 50 um pitch for each rail.
 # The source list below is written by flow/bas_top/bump_sources.py from
 # the top database (openroad -python flow/bas_top/bump_sources.py ODB).

@@ -1189,6 +1189,7 @@ module bas_tb;
       default: ;
     endcase
     void'($value$plusargs("strobe_delay=%f", strobe_delay));
+    void'($value$plusargs("apb_load_ns=%f", apb_load_period));
     apb_period = apb_load_period;
   endtask
 
