@@ -148,17 +148,22 @@ targets-top:
 # ------------------------------------------------------------------
 
 # Both levels from a clean checkout to GDS, the sign-off command at each
-# level, then the project's own checks on the final databases.
+# level, then the project's own checks on the final databases. A step that
+# fails lets the others run, and the target fails at the end.
 FINAL_LANE_ODB = $(LANE_RESULT)/6_final.odb
 FINAL_TOP_ODB  = $(TOP_WORK)/results/asap7/bas_top/base/6_final.odb
 
 .PHONY: signoff
 signoff:
-	$(MAKE) lane-signoff
-	$(MAKE) top-signoff
-	$(MAKE) four-state
-	$(MAKE) four-state-netlist CHECK_TOP_ODB=$(FINAL_TOP_ODB) CHECK_LANE_ODB=$(FINAL_LANE_ODB)
-	$(MAKE) scan-shift-top CHECK_TOP_ODB=$(FINAL_TOP_ODB) CHECK_LANE_ODB=$(FINAL_LANE_ODB)
-	$(MAKE) targets-lane CHECK_LANE_ODB=$(FINAL_LANE_ODB)
-	$(MAKE) targets-top CHECK_TOP_ODB=$(FINAL_TOP_ODB)
-	$(MAKE) flat-timing CHECK_TOP_ODB=$(FINAL_TOP_ODB) CHECK_LANE_ODB=$(FINAL_LANE_ODB)
+	status=0; \
+	$(MAKE) lane-signoff || status=1; \
+	$(MAKE) lane-clock-report || status=1; \
+	$(MAKE) top-signoff || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) four-state-netlist CHECK_TOP_ODB=$(FINAL_TOP_ODB) CHECK_LANE_ODB=$(FINAL_LANE_ODB) || status=1; \
+	$(MAKE) scan-shift-lane CHECK_LANE_ODB=$(FINAL_LANE_ODB) || status=1; \
+	$(MAKE) scan-shift-top CHECK_TOP_ODB=$(FINAL_TOP_ODB) CHECK_LANE_ODB=$(FINAL_LANE_ODB) || status=1; \
+	$(MAKE) targets-lane CHECK_LANE_ODB=$(FINAL_LANE_ODB) || status=1; \
+	$(MAKE) targets-top CHECK_TOP_ODB=$(FINAL_TOP_ODB) || status=1; \
+	$(MAKE) flat-timing CHECK_TOP_ODB=$(FINAL_TOP_ODB) CHECK_LANE_ODB=$(FINAL_LANE_ODB) || status=1; \
+	exit $$status

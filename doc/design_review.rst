@@ -70,7 +70,8 @@ marked planned does not exist yet.
        settings fanout and staging half. Every macro's pin edge faces a
        channel of at least 25 µm that opens south.
      - flow/check_floorplan.py on the partition's pin edges and orientations;
-       the top's channels and its global route without overflow (planned)
+       the top's global route without overflow and its detailed route
+       without markers (run top-r1)
    * - DR-6
      - The core reset pipeline to the partitions was made of scan flops. In
        shift its last stage carried chain data and reset the partitions on
@@ -127,7 +128,9 @@ marked planned does not exist yet.
      - The rx\_ capture registers get at most 280 ps of insertion, and the
        window is timed against the pin.
      - Hold at SS and FF on rx\_ ports at both levels, and the lane insertion
-       report for the rx\_ capture registers (planned)
+       report for the rx\_ capture registers: run lane-r1 gives 213.8 ps of
+       insertion at SS and rx\_ hold slack of +102.6 ps at SS and +177.0 ps
+       at FF in the partition; the top's is in its own run
    * - R2-1
      - Frame period 338 ns, lane 3 leads by 100 ns and its AM for frame n is
        corrupted. Lane 3 drops frame n and delivers frame n+1 in its place,

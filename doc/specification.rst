@@ -281,7 +281,8 @@ Top logic, cells         16,000          20,418 (4,723 flops, 2,778 µm²)
 
 The partition core is sized from the synthesized netlist with its scan flops
 and taps at 52%, which gives a die of 54.486 x 88.020 µm and a core of
-52.326 x 85.860 µm.
+52.218 x 85.860 µm. The core's west edge lies two sites in from the
+rounded width, where no M3 or M5 track crosses the mirrored regfile's pins.
 
 4.2 Die outline
 ---------------
@@ -367,6 +368,25 @@ the top 1.5% from the bumps, which is 3.2 mV and 9.5 mV of 12.6 mV at
 of all eight partitions and its own macros. For analysis the macros draw
 2 mW per fakeregfile_64x64, 5 mW per fakeram_256x128 and 8 mW per
 fakeram7_256x256, which is 4 mW in each partition and 36 mW at the top.
+
+4.5 RTL freeze
+--------------
+
+The RTL of both levels is frozen at commit beaf800, the last change under
+rtl/, with the outline in the table below. The partition outline comes from
+the synthesized partition at 52% utilization (section 4.1), and the die from
+the partition row and the 2.5:1 rectangle (section 4.2). From here on, a
+change to the RTL needs a reason from a report, a review finding or a
+failing test, and the commit that makes it names that reason.
+
+=====================  ==========  ===========  ========================
+Outline                Width       Height       Origin of the figure
+=====================  ==========  ===========  ========================
+Partition die          54.486 µm   88.020 µm    52% utilization
+Partition core         52.218 µm   85.860 µm    die less the margins
+Top die                515.916 µm  206.550 µm   2.498:1
+Top core               513.756 µm  204.390 µm   die less the margins
+=====================  ==========  ===========  ========================
 
 5 Resets and lane errors
 ========================
@@ -466,23 +486,22 @@ registers.
 Every figure above that rests on a cell estimate, an SRAM abstract or a
 delay estimate is provisional. The table lists each with its limit and the
 planned or estimated value, and the latest measured value with the run that
-gave it, as named in the run table. Figures marked estimate rest on partition
-views taken before routing and on estimated parasitics.
+gave it, as named in the run table.
 
 =================================  =============  ==============  =======================================
 Figure                             Limit          Plan            Measured (run)
 =================================  =============  ==============  =======================================
-Partition utilization              52%            52.2%           52.0% sized, 54.6% placed (lane-p1)
-Die outline                        2.5:1          592 x 236.8 µm  515.916 x 206.550 µm (top-p1)
-Core clock insertion, any sink     590 ps         550 ps          503 ps, estimate (top-c1)
-Core clock skew                    100 ps         40 + 40 + 20    about 82 ps, estimate (top-c1)
-Lane insertion, rx\_ registers     280 ps         280 ps          not yet run
-Lane insertion and skew            350 / 80 ps    350 / 80 ps     not yet run
-Gray bus delay and spread          800 / 250 ps   800 / 250 ps    not yet run
-rx\_ hold margin at SS and FF      0 ps           25 ps           not yet run
+Partition utilization              52%            52.2%           52.0% sized, 59.7% routed (lane-r1)
+Die outline                        2.5:1          592 x 236.8 µm  515.916 x 206.550 µm (top-r1)
+Core clock insertion, any sink     590 ps         550 ps          471.6 ps at SS (top-r1)
+Core clock skew                    100 ps         40 + 40 + 20    93.7 ps at SS (top-r1)
+Lane insertion, rx\_ registers     280 ps         280 ps          213.8 ps at SS (lane-r1)
+Lane insertion and skew            350 / 80 ps    350 / 80 ps     231.1 / 27.4 ps at SS (lane-r1)
+Gray bus delay and spread          800 / 250 ps   800 / 250 ps    160.9 / 71.8 ps at SS (lane-r1)
+rx\_ hold margin at SS and FF      0 ps           25 ps           +102.6 ps SS, +177.0 ps FF (lane-r1)
 Deskew release                     one cycle      610 ps          +367 ps slack, placed (top-p1)
-Static IR drop, partition          0.5%           0.5%            not yet run
-Static IR drop, top                1.5%           1.5%            not yet run
+Static IR drop, partition          0.5%           0.5%            1.66%, a miss (lane-r1)
+Static IR drop, top                1.5%           1.5%            3.69%, a miss (top-r1)
 Deskew occupancy at 250 ns skew    64 words       49 words        no loss at 250 ns (test=skew, RTL)
 Merge to last frame-bank write     9 cycles       8 cycles        8 cycles (RTL)
 frame_cycles, test=throughput      256            256             256 (test=throughput, RTL)

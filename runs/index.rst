@@ -75,3 +75,13 @@ A dash means the stage did not produce the figure.
      - 0 (router); sign-off drc passes
      - 2,182
      - lane-r1.rst
+   * - top-r1
+     - a5fbf59 flow, 08b325f ECO and sign-off
+     - bas_top
+     - routed on lane-r1's views, ECO, GDS, full sign-off
+     - +19.6 (flat timing, SS); no setup miss at sign-off
+     - -3.7 at FF (sign-off and flat timing)
+     - 0
+     - 0 (router)
+     - see record
+     - top-r1.rst

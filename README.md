@@ -14,63 +14,84 @@ into aperture order with an 11-stage Benes network driven from two map
 SRAMs, holds each frame in a double frame bank of four SRAMs, and unloads it
 on the shot strobe to the plate-link transmitter. An APB4 port loads the map.
 
-The design is **not signed off**. Both levels are placed at full size at
-1.0 GHz; the top's clock tree and global route have run on stand-in views of
-the partition, and the routed databases, GDS and sign-off runs are still to
-come (see Status).
+The design is **not signed off**. Both levels are routed, streamed to GDS
+and taken through a full `signoff run` in both modes (runs lane-r1 and
+top-r1). Each level's sign-off fails on a short list of items, every one of
+which stands in `signoff/pending` with its figure; the Status section lists
+them. The RTL is frozen (see the specification, section 4.5).
 
-<img src="runs/top-p2.png" alt="bas_top after placement: eight partitions in a row along the south edge, six SRAMs along the north edge" width="600">
+<img src="runs/top-r1.png" alt="bas_top final GDS: eight partitions in a row along the south edge, six SRAMs along the north edge" width="600">
 
-*bas_top after placement (run top-p2; supply straps left out).*
+*bas_top final GDS with the eight partitions merged (run top-r1).*
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
 figure and names the run that measured it, as listed in the run table.
-Figures come from commit ccb5e51 and the runs named; "estimate" marks
-figures on stand-in partition views with estimated parasitics.
+The partition's databases come from the flow of commit 4254de8 and its
+sign-off run from commit 8f8ce48. The top's databases come from commit
+a5fbf59 with the ECO of commit 08b325f, and its sign-off run from commit
+bff1b26. The constraint changes between those commits touch only shift
+mode and the scan ports, which the flow's own mode does not time (see the
+run records).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | partition WNS -36.1 ps, top +53.2 ps after placement, ideal clocks; top without violation after its tree (estimate) | lane-p1, top-p1, top-c1 | open: not routed |
-| Core clock insertion, every sink | 590 ps | 503 ps (estimate) | top-c1 | open |
-| Core clock skew, every sink | 100 ps | about 82 ps (estimate); top's own sinks 82 ps against the plan's 40 ps | top-c1 | open, pending `bas_top_clocks` |
-| Lane clock insertion, skew | 350 ps, 80 ps | not measured | | open |
-| Gray pointer bus delay, spread | 800 ps, 250 ps | constrained to 700 ps; not measured after routing | | open |
-| Lane-to-lane skew absorbed | 250 ns | 250 ns both ways, all frames delivered | bench `test=skew` | met (RTL) |
-| Deskew release to all read ports | 1 cycle | +367 ps slack after placement | top-p1 | met (placement) |
-| Merge to frame-bank write | 9 cycles | 8 cycles by design | RTL | met (RTL) |
-| Crossbar cycles per frame | 256 | 256 (`FIGURE frame_cycles`) | bench `test=throughput` | met (RTL) |
-| Partition utilization | 52% | 52.0% sized, 54.6% placed | lane-p1 | open |
-| Partition regfile clock insertion | 200 ps (plan) | 202 and 207 ps after the tree | lane-c1 | open: not routed |
-| SLVT share | 28% of cells | partition 28.4%, top 30.8% after placement; after the swap by slack at the tree, partition 1.5%, top 0.1% (estimate) | lane-p1, top-p1, lane-c1, top-c1 | open: not routed |
-| Static IR drop | 2% (0.5% partition, 1.5% top) | not measured | | open |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | partition -8.7 ps (`dsk_align_lsb` to `dsk_at_start`); top without a miss at sign-off, +19.6 ps in flat timing | lane-r1, top-r1 | partition open, pending |
+| Hold at FF | 0 ps | partition +6.8 ps; top -3.7 ps at four Benes endpoints | lane-r1, top-r1 | top open, pending |
+| Core clock insertion, every sink | 590 ps | 471.6 ps at SS | top-r1 | met |
+| Core clock skew, every sink | 100 ps | 93.7 ps at SS; top's own sinks 93.7 ps against the plan's 40 ps | top-r1 | met; plan's split open, pending `bas_top_clocks` |
+| Partition core clock pins | 350 ps, 20 ps skew | 294.5 to 305.1 ps | top-r1 | met |
+| Lane clock insertion, skew | 350 ps, 80 ps | 231.1 ps, 27.4 ps at SS | lane-r1 | met |
+| rx\_ capture insertion | 280 ps | 213.8 ps at SS | lane-r1 | met |
+| Gray pointer bus delay, spread | 800 ps, 250 ps | 160.9 ps, 71.8 ps at SS | lane-r1 | met |
+| Lane-to-lane skew absorbed | 250 ns | 250 ns both ways, all frames delivered | bench `test=skew` | met (RTL and both netlists) |
+| Merge to frame-bank write | 9 cycles | 8 cycles by design | RTL | met |
+| Crossbar cycles per frame | 256 | 256 (`FIGURE frame_cycles`) | bench `test=throughput` | met |
+| Partition utilization | 52% | 52.0% sized, 59.7% routed | lane-r1 | open, pending `bas_lane_utilization` |
+| Partition core clock share | 200 ps (plan) | 208 ps at SS | lane-r1 | open, pending `bas_lane_core_clock` |
+| SLVT share | 28% of cells | partition 1.6%, top 0.4% | lane-r1, top-r1 | met |
+| Static IR drop | 0.5% partition, 1.5% top | partition 1.66%; top 3.69% | lane-r1, top-r1 | open, pending |
+| Line and branch coverage | 90% | partition 97.3% and 97.7%, top 98.7% and 98.9% | CI | met |
 | Cells | 20,000 a partition, 16,000 top | 12,041 and 20,418 after synthesis | lane-p1, top-p1 | planned size corrected in the specification |
 
 ## Status
 
-Closed: the full-size RTL of both levels, the reference model, the
-self-checking testbench (twelve runs, all passing on the RTL), mutants at
-both levels (top 27 of 30 and 18 of 20, partition 26 of 30 and 17 of 20),
-the constraints of both levels in both modes, the flow of both levels
-through placement, the floorplan check, the four-state reset simulation of
-the RTL, the scan shift simulation of the placed partition and of the
-stitched top with all eight partitions, and the CI.
+Closed: the full-size RTL of both levels (frozen), the reference model, the
+self-checking testbench (twelve runs, passing on the RTL and on the
+synthesized and final netlists of both levels), coverage and mutants at
+both levels in CI, the constraints of both levels in both modes, the flow
+of both levels to GDS with a Vt-swap ECO, the partition's abstract and
+timing views (one corner a session), and the project's own checks listed
+in the Ravellin-BAS project checks, each seen to fail once on a bad input.
 
-Open:
+Open, each in `signoff/pending`:
 
-- Clock trees, detailed routing, GDS, views and full sign-off runs of both
-  levels. The stages are scripted (`make lane-signoff`, `make top-signoff`,
-  and `make signoff` for everything with the project's own checks) but have
-  not run to the end; no full `signoff run` exists yet, so `signoff/pending`
-  holds only the project's own clock-skew row.
-- SLVT share after placement at both levels (the swap by slack runs after
-  repair).
-- The four-state simulation of a netlist shows `scan_out` unknown in
-  functional mode after reset, since chains end on flops without reset;
-  `scan_out` is not a control output and the RTL check excludes it.
-- The open design points are listed in the
-  Ravellin-BAS design review.
+- Partition setup at SS, -8.7 ps on the `dsk_align_lsb` compare, where
+  every cell is already SLVT.
+- Top hold at FF, -3.7 ps on four Benes network endpoints, which the
+  flow's own timer puts above the ECO's margin (flat timing agrees with
+  sign-off).
+- Top clock slew at TT, 132.9 ps against 60 ps on 133 clock pins: the
+  register tree's leaf clusters are too wide.
+- Static IR drop, 1.66% in the partition (limit 0.5%, worst at a regfile)
+  and 3.69% at the top (limit 1.5%, worst inside the partitions).
+- The partition's rtl check: the elastic buffer's registers differ from the
+  RTL in the check, while equivalence with the synthesized netlist and the
+  bench on both netlists pass. The cause is not found yet.
+- The top's levels check, since the partition has not passed a whole run.
+- The project's own targets: partition utilization 59.7% against 52%, the
+  partition's core clock 208 ps against the plan's 200 ps share, and the
+  top's own sinks' skew 93.7 ps against the plan's 40 ps.
+
+The four-state simulation of a netlist shows `scan_out` unknown in
+functional mode after reset, since chains end on flops without reset;
+`scan_out` is not a control output, and the check leaves it out.
+
+Not yet done: `make signoff` from a clean checkout in one run. The stages
+ran one by one in a build folder kept between runs, each redone when its
+inputs' content changed, and the sign-off and project checks were started
+by hand; `make signoff` holds the same sequence.
 
 ## Building and testing
 
@@ -85,13 +106,14 @@ Test command: `make ci`
 `make ci` runs the model's self-test, checks that the committed test cases
 are what the generator makes, runs the Gray pointer test and the four-state
 reset simulation of the RTL, runs `signoff` with the function checks (lock,
-design, bench, mutants) at both levels, takes the partition through
+design, bench, coverage, mutants) at both levels, takes the partition through
 placement with its constraint, supply, macro and floorplan checks, shifts
 through both chains of the placed partition, and runs `signoff --early` on
-the placed partition and on the top's netlist. It takes about 30 minutes on
-15 cores. `make signoff` rebuilds both levels to GDS and runs the sign-off
-command and the project's own checks; it takes hours and has not yet run to
-the end.
+the placed partition and on the top's netlist. It took 38 minutes on 15
+cores beside other runs (commit a5fbf59). `make signoff` rebuilds both
+levels to GDS and runs the sign-off command and the project's own checks;
+it takes about four hours, and has not yet run from a clean checkout in
+one piece.
 
 ## Layout of the repository
 
