@@ -80,7 +80,7 @@ marked planned does not exist yet.
      - The pipeline belongs to the reset synchronizer, is kept out of the
        chains and ends in a scan_mode mux.
      - Scan shift simulation of the top through all 20 chains with the eight
-       partitions (planned)
+       partitions, on the final netlists of run top-r1
    * - DR-7
      - An asynchronously asserted core reset dropped tx_valid at a random
        instant, inside the 450 ps output window about 45% of the time. A
@@ -130,7 +130,8 @@ marked planned does not exist yet.
      - Hold at SS and FF on rx\_ ports at both levels, and the lane insertion
        report for the rx\_ capture registers: run lane-r1 gives 213.8 ps of
        insertion at SS and rx\_ hold slack of +102.6 ps at SS and +177.0 ps
-       at FF in the partition; the top's is in its own run
+       at FF in the partition, and the top's sign-off (run top-r1) finds
+       no rx\_ hold miss at SS or FF
    * - R2-1
      - Frame period 338 ns, lane 3 leads by 100 ns and its AM for frame n is
        corrupted. Lane 3 drops frame n and delivers frame n+1 in its place,
