@@ -79,9 +79,9 @@ A dash means the stage did not produce the figure.
      - a5fbf59 flow, 08b325f ECO and sign-off
      - bas_top
      - routed on lane-r1's views, ECO, GDS, full sign-off
-     - +19.6 (flat timing, SS); no setup miss at sign-off
+     - +40.6 / 0 (sign-off, SS); +19.6 in flat timing
      - -3.7 at FF (sign-off and flat timing)
      - 0
-     - 0 (router)
-     - see record
+     - 0 (router); sign-off drc passes
+     - 3,761
      - top-r1.rst

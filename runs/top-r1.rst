@@ -77,10 +77,13 @@ branches of the Benes network, merge and frame bank only coarsely.
 3 Sign-off
 ==========
 
-The full run (console output in ``top-r1-signoff.txt``) passed lock, size,
-placement, structure, design, grid, parasitics, equiv, electrical,
-corners, crossings, bench (24 of 24), coverage, lvs, power (192.5 mW),
-macros, routing, gatesim (24 of 24), constrained, exceptions, sdc and rtl.
+The full run with ``--record`` (console output in ``top-r1-signoff.txt``)
+passed 25 checks: lock, size, placement, structure, design, grid,
+parasitics, equiv, electrical, corners, crossings, bench (24 of 24),
+coverage, lvs, power (192.5 mW), macros, routing, gatesim (24 of 24),
+constrained, exceptions, sdc, rtl, mutants, drc and the goal of at most
+256 cycles a frame. Setup has +40.6 ps at SS. It wrote the top's row of
+``runs/signoff.csv``.
 It failed these, each listed in ``signoff/pending``:
 
 - slack: hold at FF in both modes, -3.7 ps from ``u_benes_net/dead_a_q[4]``

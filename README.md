@@ -37,7 +37,7 @@ run records).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | partition -8.7 ps (`dsk_align_lsb` to `dsk_at_start`); top without a miss at sign-off, +19.6 ps in flat timing | lane-r1, top-r1 | partition open, pending |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | partition -8.7 ps (`dsk_align_lsb` to `dsk_at_start`); top +40.6 ps at sign-off, +19.6 ps in flat timing | lane-r1, top-r1 | partition open, pending |
 | Hold at FF | 0 ps | partition +6.8 ps; top -3.7 ps at four Benes endpoints | lane-r1, top-r1 | top open, pending |
 | Core clock insertion, every sink | 590 ps | 471.6 ps at SS | top-r1 | met |
 | Core clock skew, every sink | 100 ps | 93.7 ps at SS; top's own sinks 93.7 ps against the plan's 40 ps | top-r1 | met; plan's split open, pending `bas_top_clocks` |
