@@ -76,7 +76,7 @@ A dash means the stage did not produce the figure.
      - 2,182
      - lane-r1.rst
    * - top-r1
-     - a5fbf59 flow, 08b325f ECO and sign-off
+     - a5fbf59 flow, 08b325f ECO, bff1b26 sign-off
      - bas_top
      - routed on lane-r1's views, ECO, GDS, full sign-off
      - +40.6 / 0 (sign-off, SS); +19.6 in flat timing
