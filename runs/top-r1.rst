@@ -12,8 +12,8 @@ streamed with the partition's GDS merged, and signed off in full. The
 stages up to the route are those of commit a5fbf59 with the top at 10
 threads. The ECO is that of commit 08b325f, and the sign-off run was made
 at commit bff1b26. The constraint changes since commit a5fbf59 touch shift
-mode and the scan ports' budgets (by 0.8 ps), which the flow's own mode
-does not time, and the next make rebuilds the top because the constraint
+mode, which the flow does not time, and the scan ports' budgets, which
+move by 0.8 ps; the next make rebuilds the top because the constraint
 file changed.
 
 .. image:: top-r1.png

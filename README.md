@@ -31,9 +31,9 @@ figure and names the run that measured it, as listed in the run table.
 The partition's databases come from the flow of commit 4254de8 and its
 sign-off run from commit 8f8ce48. The top's databases come from commit
 a5fbf59 with the ECO of commit 08b325f, and its sign-off run from commit
-bff1b26. The constraint changes between those commits touch only shift
-mode and the scan ports, which the flow's own mode does not time (see the
-run records).
+bff1b26. The constraint changes between those commits touch shift
+mode, which the flow does not time, and move the scan ports' budgets by
+under 1 ps (see the run records).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
