@@ -50,7 +50,7 @@ under 1 ps (see the run records).
 | Crossbar cycles per frame | 256 | 256 (`FIGURE frame_cycles`) | bench `test=throughput` | met |
 | Partition utilization | 52% | 52.0% sized, 59.7% routed | lane-r1 | open, pending `bas_lane_utilization` |
 | Partition core clock share | 200 ps (plan) | 208 ps at SS | lane-r1 | open, pending `bas_lane_core_clock` |
-| SLVT share | 28% of cells | partition 1.6%, top 0.4% | lane-r1, top-r1 | met |
+| SLVT share | 28% of cells | partition 1.6%, top 0.5% | lane-r1, top-r1 | met |
 | Static IR drop | 0.5% partition, 1.5% top | partition 1.66%; top 3.69% | lane-r1, top-r1 | open, pending |
 | Line and branch coverage | 90% | partition 97.3% and 97.7%, top 98.7% and 98.9% | CI | met |
 | Cells | 20,000 a partition, 16,000 top | 12,041 and 20,418 after synthesis | lane-p1, top-p1 | planned size corrected in the specification |
