@@ -103,15 +103,24 @@ module dsk_buffer
   // Align
   // ================================================================
 
-  logic align;
-  logic match_latest;
-  logic match_older;
-  logic align_miss;
+  // dsk_align_lsb arrives last of all (run lane-r1 missed setup by 8.7 ps
+  // from it through the match compare), so each next state that depends on
+  // it is worked out for both of its values from registered state and the
+  // port picks one in the last multiplexer. Index l is the value assumed.
+  logic       align;
+  logic [1:0] match_latest;
+  logic [1:0] match_older;
+  logic [1:0] align_miss;
 
-  assign align        = dsk_align;
-  assign match_latest = latest_valid_q && latest_num_q[0] == dsk_align_lsb;
-  assign match_older  = older_valid_q && older_lsb_q == dsk_align_lsb;
-  assign align_miss   = align && !match_latest && !match_older;
+  assign align = dsk_align;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      match_latest[l] = latest_valid_q && latest_num_q[0] == l[0];
+      match_older[l]  = older_valid_q && older_lsb_q == l[0];
+      align_miss[l]   = align && !match_latest[l] && !match_older[l];
+    end
+  end
 
   // ================================================================
   // Pointers and occupancy
@@ -154,29 +163,37 @@ module dsk_buffer
 
   assign rd_addr_inc = rd_addr_q + 6'd1;
 
-  logic sel_latest;
-  logic sel_older;
-  logic sel_read;
+  logic [1:0] sel_latest;
+  logic [1:0] sel_older;
+  logic       sel_read;
 
-  assign sel_latest = align && match_latest;
-  assign sel_older  = align && !match_latest && match_older;
+  assign sel_latest = {2{align}} & match_latest;
+  assign sel_older  = {2{align}} & ~match_latest & match_older;
   assign sel_read   = !align && read;
 
+  (* keep *) logic [6:0] occupancy_next_l [2];
+  (* keep *) logic [5:0] rd_addr_next_l   [2];
+
   always_comb begin
-    if (sel_latest) begin
-      occupancy_next = since_start_next;
-      rd_addr_next   = latest_addr_q;
-    end else if (sel_older) begin
-      occupancy_next = older_occupancy;
-      rd_addr_next   = older_addr_q;
-    end else if (sel_read) begin
-      occupancy_next = occupancy_read;
-      rd_addr_next   = rd_addr_inc;
-    end else begin
-      occupancy_next = occupancy_hold;
-      rd_addr_next   = rd_addr_q;
+    for (int l = 0; l < 2; l++) begin
+      if (sel_latest[l]) begin
+        occupancy_next_l[l] = since_start_next;
+        rd_addr_next_l[l]   = latest_addr_q;
+      end else if (sel_older[l]) begin
+        occupancy_next_l[l] = older_occupancy;
+        rd_addr_next_l[l]   = older_addr_q;
+      end else if (sel_read) begin
+        occupancy_next_l[l] = occupancy_read;
+        rd_addr_next_l[l]   = rd_addr_inc;
+      end else begin
+        occupancy_next_l[l] = occupancy_hold;
+        rd_addr_next_l[l]   = rd_addr_q;
+      end
     end
   end
+
+  assign occupancy_next = dsk_align_lsb ? occupancy_next_l[1] : occupancy_next_l[0];
+  assign rd_addr_next   = dsk_align_lsb ? rd_addr_next_l[1]   : rd_addr_next_l[0];
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -245,25 +262,35 @@ module dsk_buffer
   logic word_avail_next;
   logic at_start_next;
 
+  (* keep *) logic [1:0] overflow_next_l;
+  (* keep *) logic [1:0] word_avail_next_l;
+  (* keep *) logic [1:0] at_start_next_l;
+
   always_comb begin
-    if (sel_latest) begin
-      overflow_next   = over_latest;
-      word_avail_next = avail_latest;
-      at_start_next   = start_latest;
-    end else if (sel_older) begin
-      overflow_next   = over_older;
-      word_avail_next = avail_older;
-      at_start_next   = start_older;
-    end else if (sel_read) begin
-      overflow_next   = overflow_q || over_read;
-      word_avail_next = avail_read;
-      at_start_next   = start_read;
-    end else begin
-      overflow_next   = (overflow_q && !align) || align_miss || over_hold;
-      word_avail_next = avail_hold;
-      at_start_next   = start_hold;
+    for (int l = 0; l < 2; l++) begin
+      if (sel_latest[l]) begin
+        overflow_next_l[l]   = over_latest;
+        word_avail_next_l[l] = avail_latest;
+        at_start_next_l[l]   = start_latest;
+      end else if (sel_older[l]) begin
+        overflow_next_l[l]   = over_older;
+        word_avail_next_l[l] = avail_older;
+        at_start_next_l[l]   = start_older;
+      end else if (sel_read) begin
+        overflow_next_l[l]   = overflow_q || over_read;
+        word_avail_next_l[l] = avail_read;
+        at_start_next_l[l]   = start_read;
+      end else begin
+        overflow_next_l[l]   = (overflow_q && !align) || align_miss[l] || over_hold;
+        word_avail_next_l[l] = avail_hold;
+        at_start_next_l[l]   = start_hold;
+      end
     end
   end
+
+  assign overflow_next   = overflow_next_l[dsk_align_lsb];
+  assign word_avail_next = word_avail_next_l[dsk_align_lsb];
+  assign at_start_next   = at_start_next_l[dsk_align_lsb];
 
   always_ff @(posedge clk) begin
     if (clear) begin
