@@ -148,15 +148,22 @@ targets-top:
 # ------------------------------------------------------------------
 
 # Both levels from a clean checkout to GDS, the sign-off command at each
-# level, then the project's own checks on the final databases. A step that
-# fails lets the others run, and the target fails at the end.
+# level, then the project's own checks on the final databases. The
+# partition's sign-off runs beside the top's build. A step that fails lets
+# the others run, and the target fails at the end.
 FINAL_LANE_ODB = $(LANE_RESULT)/6_final.odb
 FINAL_TOP_ODB  = $(TOP_WORK)/results/asap7/bas_top/base/6_final.odb
 
 .PHONY: signoff
 signoff:
 	status=0; \
-	$(MAKE) lane-signoff || status=1; \
+	$(MAKE) lane-final lane-views || status=1; \
+	mkdir -p build; \
+	{ $(MAKE) lane-signoff-run > build/lane-signoff.log 2>&1; echo $$? > build/lane-signoff.status; } & \
+	$(MAKE) top-final-views || status=1; \
+	wait; \
+	cat build/lane-signoff.log; \
+	test "$$(cat build/lane-signoff.status)" = 0 || status=1; \
 	$(MAKE) lane-clock-report || status=1; \
 	$(MAKE) top-signoff || status=1; \
 	$(MAKE) four-state || status=1; \

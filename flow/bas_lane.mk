@@ -243,6 +243,11 @@ lane-clock-report: $(LANE_WORK)/final.done
 # Sign-off
 # ------------------------------------------------------------------
 
-.PHONY: lane-signoff
+.PHONY: lane-signoff lane-signoff-run
 lane-signoff: $(LANE_WORK)/final.done $(LANE_WORK)/views.done
-	cd $(LANE_ROOT) && signoff run signoff/bas_lane.toml -j 6 --out build/signoff/bas_lane
+	cd $(LANE_ROOT) && signoff run signoff/bas_lane.toml -j 4 --out build/signoff/bas_lane
+
+# The run alone, for a caller that has brought the database up to date and
+# builds the top beside it
+lane-signoff-run:
+	cd $(LANE_ROOT) && signoff run signoff/bas_lane.toml -j 4 --out build/signoff/bas_lane

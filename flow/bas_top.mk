@@ -31,7 +31,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DONT_USE_CELLS='$(TOP_DONT_USE)' NUM_CORES=10
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-route top-eco top-final \
-        top-place-timing top-clock-report top-signoff top-clean
+        top-place-timing top-clock-report top-final-views top-signoff top-clean
 
 # ------------------------------------------------------------------
 # Partition views
@@ -99,7 +99,7 @@ TOP_FINAL_INPUTS = $(TOP_WORK)/eco.sum $(TOP_FLOW)/layer_rc.tcl $(TOP_LANE_GDS)
 
 define top_sum
 	@mkdir -p $(dir $(1))
-	@{ cat $(2); echo '$(TOP_DONT_USE)'; } | sha256sum > $(1).new
+	@{ cat $(2); echo '$(TOP_DONT_USE)$(if $(3), $(3))'; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)) changed"; fi
 endef
 
@@ -130,7 +130,7 @@ $(TOP_WORK)/route.sum: $(TOP_WORK)/cts.sum top-force top-config
 	$(call top_sum,$@,$(TOP_ROUTE_INPUTS))
 
 $(TOP_WORK)/eco.sum: $(TOP_WORK)/route.sum top-force
-	$(call top_sum,$@,$(TOP_ECO_INPUTS))
+	$(call top_sum,$@,$(TOP_ECO_INPUTS),$(TOP_ECO_ARGS))
 
 $(TOP_WORK)/final.sum: $(TOP_WORK)/eco.sum top-force
 	@test -s $(TOP_LANE_GDS) || { echo "bas_top.mk: no partition GDS at $(TOP_LANE_GDS)"; exit 1; }
@@ -177,14 +177,17 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/cts.done $(TOP_WORK)/route.sum
 # Vt swap ECO on the routed database, with sign-off's slew limit of
 # 320 ps. The route stage keeps its own
 # database (5_3_fillcell.odb), and the ECO result becomes 5_route.odb, which
-# the finish steps read.
+# the finish steps read. Hold paths within 20 ps count as missing, since
+# this timer read a Benes path 14 ps above sign-off's (run top-r1).
+TOP_ECO_ARGS = ECO_SETUP_KEEP=50 ECO_HOLD_MARGIN=20 ECO_MAX_SLEW=320
+
 $(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
 	rm -f $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/eco.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_SPEF=$(TOP_RESULT)/eco.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_SPEF=$(TOP_RESULT)/eco.spef ECO_OUT=$(TOP_RESULT)/5_4_eco.odb \
-	  ECO_SETUP_KEEP=50 ECO_HOLD_MARGIN=10 ECO_MAX_SLEW=320
+	  $(TOP_ECO_ARGS)
 	cp $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/5_route.odb
 	touch $@
 
@@ -237,12 +240,14 @@ ifdef LANE_WORK
 TOP_SIGNOFF_LANE = $(LANE_WORK)/views.done $(LANE_WORK)/final.done
 endif
 
-top-signoff: $(TOP_SIGNOFF_LANE)
+top-final-views: $(TOP_SIGNOFF_LANE)
 	test -s $(TOP_FINAL_VIEWS)/bas_lane.lef
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/bas_top.mk top-final TOP_LANE_VIEWS=$(TOP_FINAL_VIEWS)
+
+top-signoff: top-final-views
 	status=0; \
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/bas_top.mk top-clock-report TOP_LANE_VIEWS=$(TOP_FINAL_VIEWS) || status=1; \
-	cd $(TOP_ROOT) && signoff run signoff/bas_top.toml -j 6 --out build/signoff/bas_top || status=1; \
+	cd $(TOP_ROOT) && signoff run signoff/bas_top.toml -j 10 --out build/signoff/bas_top || status=1; \
 	exit $$status
 
 top-clean:

@@ -110,12 +110,17 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 30 \
-                                -sink_clustering_max_diameter 60 \
+# Leaf clusters of 16 sinks within 30 um: at 30 and 60 um, 133 clock pins
+# reached 132.9 ps of slew at TT against the specification's 60 ps, on
+# leaves of up to 32 sinks spread over 60 um (run top-r1)
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 16 \
+                                -sink_clustering_max_diameter 30 \
                                 -distance_between_buffers 100 -branching_point_buffers_distance 100 \
                                 -repair_clock_nets -root_buf BUFx12_ASAP7_75t_L \
                                 -buf_list {$(CTS_BUF_LIST)}
-export HOLD_SLACK_MARGIN      = 15
+# Hold is repaired to 30 ps before routing: at 15 ps, four Benes paths
+# ended at -3.7 ps at FF in sign-off (run top-r1)
+export HOLD_SLACK_MARGIN      = 30
 export SETUP_SLACK_MARGIN     = 0
 
 # Partition tree latency where its view has no clock tree path (a view
