@@ -103,22 +103,14 @@ module dsk_buffer
   // Align
   // ================================================================
 
-  // dsk_align_lsb arrives last of all (run lane-r1 missed setup by 8.7 ps
-  // from it through the match compare), so each next state that depends on
-  // it is worked out for both of its values from registered state and the
-  // port picks one in the last multiplexer. Index l is the value assumed.
-  logic       align;
   logic [1:0] match_latest;
   logic [1:0] match_older;
-  logic [1:0] align_miss;
 
-  assign align = dsk_align;
-
+  // Matches for each value of dsk_align_lsb, which arrives late
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       match_latest[l] = latest_valid_q && latest_num_q[0] == l[0];
       match_older[l]  = older_valid_q && older_lsb_q == l[0];
-      align_miss[l]   = align && !match_latest[l] && !match_older[l];
     end
   end
 
@@ -150,68 +142,19 @@ module dsk_buffer
 
   assign older_occupancy = since_start_next[6] ? 7'd127 : since_start_next + 7'd64;
 
-  // dsk_align, dsk_align_lsb and dsk_rd_en arrive late from the top, so
-  // every outcome is worked out from registered state first and the three
-  // ports only pick one of them in the last multiplexer.
   logic [6:0] occupancy_hold;
   logic [6:0] occupancy_read;
+  logic [5:0] rd_addr_inc;
 
   assign occupancy_hold = (write_word && occupancy_q != 7'd127) ? occupancy_q + 7'd1 : occupancy_q;
   assign occupancy_read = write_word ? occupancy_q : occupancy_q - 7'd1;
-
-  logic [5:0] rd_addr_inc;
-
-  assign rd_addr_inc = rd_addr_q + 6'd1;
-
-  logic [1:0] sel_latest;
-  logic [1:0] sel_older;
-  logic       sel_read;
-
-  assign sel_latest = {2{align}} & match_latest;
-  assign sel_older  = {2{align}} & ~match_latest & match_older;
-  assign sel_read   = !align && read;
-
-  (* keep *) logic [6:0] occupancy_next_l [2];
-  (* keep *) logic [5:0] rd_addr_next_l   [2];
-
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      if (sel_latest[l]) begin
-        occupancy_next_l[l] = since_start_next;
-        rd_addr_next_l[l]   = latest_addr_q;
-      end else if (sel_older[l]) begin
-        occupancy_next_l[l] = older_occupancy;
-        rd_addr_next_l[l]   = older_addr_q;
-      end else if (sel_read) begin
-        occupancy_next_l[l] = occupancy_read;
-        rd_addr_next_l[l]   = rd_addr_inc;
-      end else begin
-        occupancy_next_l[l] = occupancy_hold;
-        rd_addr_next_l[l]   = rd_addr_q;
-      end
-    end
-  end
-
-  assign occupancy_next = dsk_align_lsb ? occupancy_next_l[1] : occupancy_next_l[0];
-  assign rd_addr_next   = dsk_align_lsb ? rd_addr_next_l[1]   : rd_addr_next_l[0];
+  assign rd_addr_inc    = rd_addr_q + 6'd1;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       wr_addr_q <= '0;
     end else if (write_word) begin
       wr_addr_q <= wr_addr_q + 6'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      occupancy_q   <= '0;
-      rd_addr_q     <= '0;
-      since_start_q <= '0;
-    end else begin
-      occupancy_q   <= occupancy_next;
-      rd_addr_q     <= rd_addr_next;
-      since_start_q <= since_start_next;
     end
   end
 
@@ -258,39 +201,75 @@ module dsk_buffer
   assign start_read   = latest_valid_next && rd_addr_inc == latest_addr_next;
   assign start_hold   = latest_valid_next && rd_addr_q == latest_addr_next;
 
-  logic overflow_next;
-  logic word_avail_next;
-  logic at_start_next;
+  // ================================================================
+  // Next state
+  // ================================================================
 
-  (* keep *) logic [1:0] overflow_next_l;
-  (* keep *) logic [1:0] word_avail_next_l;
-  (* keep *) logic [1:0] at_start_next_l;
+  // dsk_align, dsk_align_lsb and dsk_rd_en arrive late from the top (run
+  // lane-r1 missed setup by 8.7 ps through the start-number compare), so
+  // every outcome is worked out from registered state and the three ports
+  // only select in the last multiplexers. The kept nets stop synthesis from
+  // merging the ports back into the outcome logic. An outcome holds the
+  // occupancy, read address, overflow, word-available and at-start bits.
+  localparam int OUTCOME_WIDTH = 16;
+
+  logic [OUTCOME_WIDTH-1:0] outcome_latest;
+  logic [OUTCOME_WIDTH-1:0] outcome_older;
+  logic [OUTCOME_WIDTH-1:0] outcome_miss;
+  logic [OUTCOME_WIDTH-1:0] outcome_read;
+
+  (* keep *) logic [OUTCOME_WIDTH-1:0] outcome_hold;
+  (* keep *) logic [OUTCOME_WIDTH-1:0] outcome_idle_read;
+  (* keep *) logic [OUTCOME_WIDTH-1:0] outcome_align [2];
+
+  logic [OUTCOME_WIDTH-1:0] outcome_next;
+
+  assign outcome_latest = {since_start_next, latest_addr_q, over_latest, avail_latest, start_latest};
+  assign outcome_older  = {older_occupancy, older_addr_q, over_older, avail_older, start_older};
+  assign outcome_miss   = {occupancy_hold, rd_addr_q, 1'b1, avail_hold, start_hold};
+  assign outcome_read   = {occupancy_read, rd_addr_inc, overflow_q || over_read, avail_read, start_read};
+  assign outcome_hold   = {occupancy_hold, rd_addr_q, overflow_q || over_hold, avail_hold, start_hold};
+
+  // A read needs a word, and an align without a matching start overflows
+  assign outcome_idle_read = word_avail_q ? outcome_read : outcome_hold;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      if (sel_latest[l]) begin
-        overflow_next_l[l]   = over_latest;
-        word_avail_next_l[l] = avail_latest;
-        at_start_next_l[l]   = start_latest;
-      end else if (sel_older[l]) begin
-        overflow_next_l[l]   = over_older;
-        word_avail_next_l[l] = avail_older;
-        at_start_next_l[l]   = start_older;
-      end else if (sel_read) begin
-        overflow_next_l[l]   = overflow_q || over_read;
-        word_avail_next_l[l] = avail_read;
-        at_start_next_l[l]   = start_read;
+      if (match_latest[l]) begin
+        outcome_align[l] = outcome_latest;
+      end else if (match_older[l]) begin
+        outcome_align[l] = outcome_older;
       end else begin
-        overflow_next_l[l]   = (overflow_q && !align) || align_miss[l] || over_hold;
-        word_avail_next_l[l] = avail_hold;
-        at_start_next_l[l]   = start_hold;
+        outcome_align[l] = outcome_miss;
       end
     end
   end
 
-  assign overflow_next   = overflow_next_l[dsk_align_lsb];
-  assign word_avail_next = word_avail_next_l[dsk_align_lsb];
-  assign at_start_next   = at_start_next_l[dsk_align_lsb];
+  always_comb begin
+    if (dsk_align) begin
+      outcome_next = dsk_align_lsb ? outcome_align[1] : outcome_align[0];
+    end else begin
+      outcome_next = dsk_rd_en ? outcome_idle_read : outcome_hold;
+    end
+  end
+
+  logic overflow_next;
+  logic word_avail_next;
+  logic at_start_next;
+
+  assign {occupancy_next, rd_addr_next, overflow_next, word_avail_next, at_start_next} = outcome_next;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      occupancy_q   <= '0;
+      rd_addr_q     <= '0;
+      since_start_q <= '0;
+    end else begin
+      occupancy_q   <= occupancy_next;
+      rd_addr_q     <= rd_addr_next;
+      since_start_q <= since_start_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
