@@ -358,8 +358,22 @@ and the shot-strobe register are at the west edge beside their pins.
 Partitions route signals up to M5 and the top up to M7. The partition grid
 has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The
 top adds M7 straps and an M8 and M9 mesh fed from bumps on a 50 µm pitch,
-which are the sources for analysis. SLVT cells are limited to 28% at each
+which are the sources for analysis. The straps that each grid places are
+listed in the table below, as pairs of VDD and VSS. SLVT cells are limited to 28% at each
 level, and flops and clock buffers are LVT.
+
+=========  ======================  =========  ========  ========
+Level      Place                   Layer      Width     Pitch
+=========  ======================  =========  ========  ========
+Partition  core                    M5         0.12 µm   2.7 µm
+Partition  core                    M6         0.288 µm  5.4 µm
+Partition  over each regfile       M5         0.12 µm   1.08 µm
+Top        core                    M5         0.12 µm   5.4 µm
+Top        core                    M6         0.288 µm  5.4 µm
+Top        core                    M7         0.544 µm  10.8 µm
+Top        over each partition     M7         0.544 µm  2.7 µm
+Top        whole die               M8, M9     1.8 µm    6.25 µm
+=========  ======================  =========  ========  ========
 
 The drops of the two levels add, so the specification's 2% static IR limit
 per rail is split. A partition may drop 0.5% from its M6 supply pins, and
@@ -369,7 +383,7 @@ of all eight partitions and its own macros. For analysis the macros draw
 2 mW per fakeregfile_64x64, 5 mW per fakeram_256x128 and 8 mW per
 fakeram7_256x256, which is 4 mW in each partition and 36 mW at the top.
 
-4.5 RTL freeze
+4.6 RTL freeze
 --------------
 
 The RTL of both levels is frozen at commit beaf800, the last change under

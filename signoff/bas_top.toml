@@ -23,138 +23,138 @@ workload = "test=workload +apb_load_ns=10"
 # The source list below is written by flow/bas_top/bump_sources.py from
 # the top database (openroad -python flow/bas_top/bump_sources.py ODB).
 sources.VDD = [
-  ["M9", 9.280, 19.000],
-  ["M9", 9.280, 25.000],
-  ["M9", 9.280, 31.000],
-  ["M9", 9.280, 69.000],
-  ["M9", 9.280, 75.000],
-  ["M9", 9.280, 81.000],
-  ["M9", 9.280, 119.000],
-  ["M9", 9.280, 125.000],
-  ["M9", 9.280, 131.000],
-  ["M9", 9.280, 169.000],
-  ["M9", 9.280, 175.000],
-  ["M9", 9.280, 181.000],
-  ["M9", 59.280, 19.000],
-  ["M9", 59.280, 25.000],
-  ["M9", 59.280, 31.000],
-  ["M9", 59.280, 69.000],
-  ["M9", 59.280, 75.000],
-  ["M9", 59.280, 81.000],
-  ["M9", 59.280, 119.000],
-  ["M9", 59.280, 125.000],
-  ["M9", 59.280, 131.000],
-  ["M9", 59.280, 169.000],
-  ["M9", 59.280, 175.000],
-  ["M9", 59.280, 181.000],
-  ["M9", 109.280, 19.000],
-  ["M9", 109.280, 25.000],
-  ["M9", 109.280, 31.000],
-  ["M9", 109.280, 69.000],
-  ["M9", 109.280, 75.000],
-  ["M9", 109.280, 81.000],
-  ["M9", 109.280, 119.000],
-  ["M9", 109.280, 125.000],
-  ["M9", 109.280, 131.000],
-  ["M9", 109.280, 169.000],
-  ["M9", 109.280, 175.000],
-  ["M9", 109.280, 181.000],
-  ["M9", 159.280, 19.000],
-  ["M9", 159.280, 25.000],
-  ["M9", 159.280, 31.000],
-  ["M9", 159.280, 69.000],
-  ["M9", 159.280, 75.000],
-  ["M9", 159.280, 81.000],
-  ["M9", 159.280, 119.000],
-  ["M9", 159.280, 125.000],
-  ["M9", 159.280, 131.000],
-  ["M9", 159.280, 169.000],
-  ["M9", 159.280, 175.000],
-  ["M9", 159.280, 181.000],
-  ["M9", 209.280, 19.000],
-  ["M9", 209.280, 25.000],
-  ["M9", 209.280, 31.000],
-  ["M9", 209.280, 69.000],
-  ["M9", 209.280, 75.000],
-  ["M9", 209.280, 81.000],
-  ["M9", 209.280, 119.000],
-  ["M9", 209.280, 125.000],
-  ["M9", 209.280, 131.000],
-  ["M9", 209.280, 169.000],
-  ["M9", 209.280, 175.000],
-  ["M9", 209.280, 181.000],
-  ["M9", 259.280, 19.000],
-  ["M9", 259.280, 25.000],
-  ["M9", 259.280, 31.000],
-  ["M9", 259.280, 69.000],
-  ["M9", 259.280, 75.000],
-  ["M9", 259.280, 81.000],
-  ["M9", 259.280, 119.000],
-  ["M9", 259.280, 125.000],
-  ["M9", 259.280, 131.000],
-  ["M9", 259.280, 169.000],
-  ["M9", 259.280, 175.000],
-  ["M9", 259.280, 181.000],
-  ["M9", 309.280, 19.000],
-  ["M9", 309.280, 25.000],
-  ["M9", 309.280, 31.000],
-  ["M9", 309.280, 69.000],
-  ["M9", 309.280, 75.000],
-  ["M9", 309.280, 81.000],
-  ["M9", 309.280, 119.000],
-  ["M9", 309.280, 125.000],
-  ["M9", 309.280, 131.000],
-  ["M9", 309.280, 169.000],
-  ["M9", 309.280, 175.000],
-  ["M9", 309.280, 181.000],
-  ["M9", 359.280, 19.000],
-  ["M9", 359.280, 25.000],
-  ["M9", 359.280, 31.000],
-  ["M9", 359.280, 69.000],
-  ["M9", 359.280, 75.000],
-  ["M9", 359.280, 81.000],
-  ["M9", 359.280, 119.000],
-  ["M9", 359.280, 125.000],
-  ["M9", 359.280, 131.000],
-  ["M9", 359.280, 169.000],
-  ["M9", 359.280, 175.000],
-  ["M9", 359.280, 181.000],
-  ["M9", 409.280, 19.000],
-  ["M9", 409.280, 25.000],
-  ["M9", 409.280, 31.000],
-  ["M9", 409.280, 69.000],
-  ["M9", 409.280, 75.000],
-  ["M9", 409.280, 81.000],
-  ["M9", 409.280, 119.000],
-  ["M9", 409.280, 125.000],
-  ["M9", 409.280, 131.000],
-  ["M9", 409.280, 169.000],
-  ["M9", 409.280, 175.000],
-  ["M9", 409.280, 181.000],
-  ["M9", 459.280, 19.000],
-  ["M9", 459.280, 25.000],
-  ["M9", 459.280, 31.000],
-  ["M9", 459.280, 69.000],
-  ["M9", 459.280, 75.000],
-  ["M9", 459.280, 81.000],
-  ["M9", 459.280, 119.000],
-  ["M9", 459.280, 125.000],
-  ["M9", 459.280, 131.000],
-  ["M9", 459.280, 169.000],
-  ["M9", 459.280, 175.000],
-  ["M9", 459.280, 181.000],
-  ["M9", 509.280, 19.000],
-  ["M9", 509.280, 25.000],
-  ["M9", 509.280, 31.000],
-  ["M9", 509.280, 69.000],
-  ["M9", 509.280, 75.000],
-  ["M9", 509.280, 81.000],
-  ["M9", 509.280, 119.000],
-  ["M9", 509.280, 125.000],
-  ["M9", 509.280, 131.000],
-  ["M9", 509.280, 169.000],
-  ["M9", 509.280, 175.000],
-  ["M9", 509.280, 181.000],
+  ["M9", 9.080, 19.000],
+  ["M9", 9.080, 25.000],
+  ["M9", 9.080, 31.000],
+  ["M9", 9.080, 69.000],
+  ["M9", 9.080, 75.000],
+  ["M9", 9.080, 81.000],
+  ["M9", 9.080, 119.000],
+  ["M9", 9.080, 125.000],
+  ["M9", 9.080, 131.000],
+  ["M9", 9.080, 169.000],
+  ["M9", 9.080, 175.000],
+  ["M9", 9.080, 181.000],
+  ["M9", 59.080, 19.000],
+  ["M9", 59.080, 25.000],
+  ["M9", 59.080, 31.000],
+  ["M9", 59.080, 69.000],
+  ["M9", 59.080, 75.000],
+  ["M9", 59.080, 81.000],
+  ["M9", 59.080, 119.000],
+  ["M9", 59.080, 125.000],
+  ["M9", 59.080, 131.000],
+  ["M9", 59.080, 169.000],
+  ["M9", 59.080, 175.000],
+  ["M9", 59.080, 181.000],
+  ["M9", 109.080, 19.000],
+  ["M9", 109.080, 25.000],
+  ["M9", 109.080, 31.000],
+  ["M9", 109.080, 69.000],
+  ["M9", 109.080, 75.000],
+  ["M9", 109.080, 81.000],
+  ["M9", 109.080, 119.000],
+  ["M9", 109.080, 125.000],
+  ["M9", 109.080, 131.000],
+  ["M9", 109.080, 169.000],
+  ["M9", 109.080, 175.000],
+  ["M9", 109.080, 181.000],
+  ["M9", 159.080, 19.000],
+  ["M9", 159.080, 25.000],
+  ["M9", 159.080, 31.000],
+  ["M9", 159.080, 69.000],
+  ["M9", 159.080, 75.000],
+  ["M9", 159.080, 81.000],
+  ["M9", 159.080, 119.000],
+  ["M9", 159.080, 125.000],
+  ["M9", 159.080, 131.000],
+  ["M9", 159.080, 169.000],
+  ["M9", 159.080, 175.000],
+  ["M9", 159.080, 181.000],
+  ["M9", 209.080, 19.000],
+  ["M9", 209.080, 25.000],
+  ["M9", 209.080, 31.000],
+  ["M9", 209.080, 69.000],
+  ["M9", 209.080, 75.000],
+  ["M9", 209.080, 81.000],
+  ["M9", 209.080, 119.000],
+  ["M9", 209.080, 125.000],
+  ["M9", 209.080, 131.000],
+  ["M9", 209.080, 169.000],
+  ["M9", 209.080, 175.000],
+  ["M9", 209.080, 181.000],
+  ["M9", 259.080, 19.000],
+  ["M9", 259.080, 25.000],
+  ["M9", 259.080, 31.000],
+  ["M9", 259.080, 69.000],
+  ["M9", 259.080, 75.000],
+  ["M9", 259.080, 81.000],
+  ["M9", 259.080, 119.000],
+  ["M9", 259.080, 125.000],
+  ["M9", 259.080, 131.000],
+  ["M9", 259.080, 169.000],
+  ["M9", 259.080, 175.000],
+  ["M9", 259.080, 181.000],
+  ["M9", 309.080, 19.000],
+  ["M9", 309.080, 25.000],
+  ["M9", 309.080, 31.000],
+  ["M9", 309.080, 69.000],
+  ["M9", 309.080, 75.000],
+  ["M9", 309.080, 81.000],
+  ["M9", 309.080, 119.000],
+  ["M9", 309.080, 125.000],
+  ["M9", 309.080, 131.000],
+  ["M9", 309.080, 169.000],
+  ["M9", 309.080, 175.000],
+  ["M9", 309.080, 181.000],
+  ["M9", 359.080, 19.000],
+  ["M9", 359.080, 25.000],
+  ["M9", 359.080, 31.000],
+  ["M9", 359.080, 69.000],
+  ["M9", 359.080, 75.000],
+  ["M9", 359.080, 81.000],
+  ["M9", 359.080, 119.000],
+  ["M9", 359.080, 125.000],
+  ["M9", 359.080, 131.000],
+  ["M9", 359.080, 169.000],
+  ["M9", 359.080, 175.000],
+  ["M9", 359.080, 181.000],
+  ["M9", 409.080, 19.000],
+  ["M9", 409.080, 25.000],
+  ["M9", 409.080, 31.000],
+  ["M9", 409.080, 69.000],
+  ["M9", 409.080, 75.000],
+  ["M9", 409.080, 81.000],
+  ["M9", 409.080, 119.000],
+  ["M9", 409.080, 125.000],
+  ["M9", 409.080, 131.000],
+  ["M9", 409.080, 169.000],
+  ["M9", 409.080, 175.000],
+  ["M9", 409.080, 181.000],
+  ["M9", 459.080, 19.000],
+  ["M9", 459.080, 25.000],
+  ["M9", 459.080, 31.000],
+  ["M9", 459.080, 69.000],
+  ["M9", 459.080, 75.000],
+  ["M9", 459.080, 81.000],
+  ["M9", 459.080, 119.000],
+  ["M9", 459.080, 125.000],
+  ["M9", 459.080, 131.000],
+  ["M9", 459.080, 169.000],
+  ["M9", 459.080, 175.000],
+  ["M9", 459.080, 181.000],
+  ["M9", 509.080, 19.000],
+  ["M9", 509.080, 25.000],
+  ["M9", 509.080, 31.000],
+  ["M9", 509.080, 69.000],
+  ["M9", 509.080, 75.000],
+  ["M9", 509.080, 81.000],
+  ["M9", 509.080, 119.000],
+  ["M9", 509.080, 125.000],
+  ["M9", 509.080, 131.000],
+  ["M9", 509.080, 169.000],
+  ["M9", 509.080, 175.000],
+  ["M9", 509.080, 181.000],
 ]
 sources.VSS = [
   ["M9", 31.080, 44.000],

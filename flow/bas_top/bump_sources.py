@@ -7,8 +7,9 @@
 Run as: openroad -python -exit -no_init flow/bas_top/bump_sources.py ODB
 
 Each rail has bumps 50 um apart in both directions, the VSS bumps half a
-pitch from the VDD bumps. A bump stands on every second M9 strap of its
-rail and feeds it at three points 6 um apart, the extent of a 16 um pad.
+pitch from the VDD bumps. A bump stands on the M9 strap of its rail nearest
+its place, one strap in as many as fit in 50 um, and feeds it at three
+points 6 um apart, the extent of a 16 um pad.
 """
 
 import sys
@@ -18,7 +19,7 @@ import odb
 PITCH = 50.0
 PAD_POINTS = (-6.0, 0.0, 6.0)
 LAYER = "M9"
-FIRST = {"VDD": (0, 25.0), "VSS": (1, 50.0)}
+FIRST = {"VDD": (0.0, 25.0), "VSS": (25.0, 50.0)}
 
 
 def straps(block, net_name):
@@ -47,12 +48,18 @@ def main():
     height = die.yMax() / scale
 
     lines = ["[power]"]
-    for net_name, (first_strap, first_y) in FIRST.items():
+    for net_name, (first_x, first_y) in FIRST.items():
         boxes = sorted(straps(block, net_name), key=lambda box: box.xMin())
         if any(box.getDY() < box.getDX() for box in boxes):
             sys.exit(f"bump_sources.py: {net_name} has {LAYER} straps that are not vertical")
+        if len(boxes) < 2:
+            sys.exit(f"bump_sources.py: {net_name} has fewer than two {LAYER} straps")
+        strap_pitch = (boxes[1].xMin() - boxes[0].xMin()) / scale
+        step = round(PITCH / strap_pitch)
+        if step < 1 or abs(step * strap_pitch - PITCH) > 0.01:
+            sys.exit(f"bump_sources.py: a {strap_pitch:.3f} um strap pitch does not divide {PITCH} um")
         points = []
-        for box in boxes[first_strap::2]:
+        for box in boxes[round(first_x / strap_pitch)::step]:
             x = (box.xMin() + box.xMax()) / 2.0 / scale
             low, high = box.yMin() / scale + 1.0, box.yMax() / scale - 1.0
             y = first_y

@@ -18,8 +18,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.480 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 25.0 -offset 5.000
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 25.0 -offset 5.000
+# M8 and M9 carry no signals, so their pairs stand every 6.25 um at 1.8 um,
+# under the deck's 2 um maximum, and every eighth M9 strap of a rail takes a
+# bump. The 1.6 um pairs every 25 um of run top-r1 dropped 3.69%.
+add_pdn_stripe -grid top -layer M8 -width 1.800 -spacing 1.200 -pitch 6.25 -offset 5.000
+add_pdn_stripe -grid top -layer M9 -width 1.800 -spacing 1.200 -pitch 6.25 -offset 5.000
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -48,3 +51,10 @@ add_pdn_connect -grid sram -layers {M4 M5}
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells bas_lane \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# M7 pairs every 2.7 um over the partitions, where the top routes nothing
+# on M7. On the 10.8 um straps alone each partition's 17 mW came in over
+# a few crossings and dropped 1.6% with the mesh above (run top-r1 database
+# with this grid, in signoff's ir script), against 1.0% with these.
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.480 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid partition -layers {M7 M8}

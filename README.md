@@ -18,7 +18,7 @@ The design is **not signed off**. Both levels are routed, streamed to GDS
 and taken through a full `signoff run` in both modes (runs lane-r1 and
 top-r1). Each level's sign-off fails on a short list of items, every one of
 which stands in `signoff/pending` with its figure; the Status section lists
-them. The RTL is frozen (see the specification, section 4.5).
+them. The RTL is frozen (see the specification, section 4.6).
 
 <img src="runs/top-r1.png" alt="bas_top final GDS: eight partitions in a row along the south edge, six SRAMs along the north edge" width="600">
 
