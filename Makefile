@@ -151,6 +151,10 @@ targets-top:
 # level, then the project's own checks on the final databases. The
 # partition's sign-off runs beside the top's build. A step that fails lets
 # the others run, and the target fails at the end.
+# SIGNOFF_ARGS=--record writes each level's figures to runs/signoff.csv, as
+# after a change that moves them; a plain run compares with that file.
+SIGNOFF_ARGS ?=
+
 FINAL_LANE_ODB = $(LANE_RESULT)/6_final.odb
 FINAL_TOP_ODB  = $(TOP_WORK)/results/asap7/bas_top/base/6_final.odb
 

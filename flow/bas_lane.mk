@@ -245,9 +245,9 @@ lane-clock-report: $(LANE_WORK)/final.done
 
 .PHONY: lane-signoff lane-signoff-run
 lane-signoff: $(LANE_WORK)/final.done $(LANE_WORK)/views.done
-	cd $(LANE_ROOT) && signoff run signoff/bas_lane.toml -j 4 --out build/signoff/bas_lane
+	cd $(LANE_ROOT) && signoff run signoff/bas_lane.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/bas_lane
 
 # The run alone, for a caller that has brought the database up to date and
 # builds the top beside it
 lane-signoff-run:
-	cd $(LANE_ROOT) && signoff run signoff/bas_lane.toml -j 4 --out build/signoff/bas_lane
+	cd $(LANE_ROOT) && signoff run signoff/bas_lane.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/bas_lane

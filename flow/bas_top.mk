@@ -247,7 +247,7 @@ top-final-views: $(TOP_SIGNOFF_LANE)
 top-signoff: top-final-views
 	status=0; \
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/bas_top.mk top-clock-report TOP_LANE_VIEWS=$(TOP_FINAL_VIEWS) || status=1; \
-	cd $(TOP_ROOT) && signoff run signoff/bas_top.toml -j 10 --out build/signoff/bas_top || status=1; \
+	cd $(TOP_ROOT) && signoff run signoff/bas_top.toml -j 10 $(SIGNOFF_ARGS) --out build/signoff/bas_top || status=1; \
 	exit $$status
 
 top-clean:
