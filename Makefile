@@ -80,7 +80,8 @@ ci: unit bench-top bench-lane mutants-top mutants-lane lane-ci scan-shift-lane e
 CHECK_LANE_ODB ?= $(LANE_RESULT)/3_place.odb
 CHECK_TOP_ODB  ?= $(TOP_WORK)/results/asap7/bas_top/base/3_place.odb
 
-.PHONY: four-state four-state-netlist scan-shift-lane scan-shift-top flat-timing targets-lane targets-top
+.PHONY: four-state four-state-netlist scan-shift-lane scan-shift-top flat-timing targets-lane targets-top \
+        rtl-cosim-lane
 
 four-state:
 	tests/four_state/run.sh
@@ -93,6 +94,11 @@ scan-shift-lane:
 
 scan-shift-top:
 	tests/scan_shift/run.sh bas_top $(CHECK_TOP_ODB) $(CHECK_LANE_ODB)
+
+# u_eb and u_am_lock of the partition netlist against their RTL, outputs
+# only, in functional mode
+rtl-cosim-lane:
+	tests/rtl_cosim/run.sh $(CHECK_LANE_ODB)
 
 # Flat timing reads each level's netlist and, from a routed database, its
 # extracted SPEF, or the FLAT_TOP_NETLIST, FLAT_LANE_NETLIST and
@@ -173,6 +179,7 @@ signoff:
 	$(MAKE) four-state || status=1; \
 	$(MAKE) four-state-netlist CHECK_TOP_ODB=$(FINAL_TOP_ODB) CHECK_LANE_ODB=$(FINAL_LANE_ODB) || status=1; \
 	$(MAKE) scan-shift-lane CHECK_LANE_ODB=$(FINAL_LANE_ODB) || status=1; \
+	$(MAKE) rtl-cosim-lane CHECK_LANE_ODB=$(FINAL_LANE_ODB) || status=1; \
 	$(MAKE) scan-shift-top CHECK_TOP_ODB=$(FINAL_TOP_ODB) CHECK_LANE_ODB=$(FINAL_LANE_ODB) || status=1; \
 	$(MAKE) targets-lane CHECK_LANE_ODB=$(FINAL_LANE_ODB) || status=1; \
 	$(MAKE) targets-top CHECK_TOP_ODB=$(FINAL_TOP_ODB) || status=1; \

@@ -267,3 +267,120 @@ a message, when the database file is missing. At FF, OpenSTA cannot match
 the arcs of seven RVT cells of the platform's FF library (XOR2, XNOR2 and
 HAxp5 sizes) to the same cells at SS (warning 1111), and the FF timing of
 those arcs was not examined further.
+
+7 RTL against netlist co-simulation
+===================================
+
+The elastic buffer (``u_eb``, module ``eb_fifo``) and the AM lock
+(``u_am_lock``, module ``pcs_am_lock``) of a partition netlist are simulated
+in lock step with their RTL (make target ``rtl-cosim-lane``, script
+tests/rtl_cosim/run.sh). The netlist is written from the database with
+OpenROAD. That netlist is flat, because the partition flow runs without
+OpenROAD's hierarchy: the modules that synthesis kept survive only in the
+instance and net names, and ``read_db -hier`` gives empty module shells.
+extract.py therefore cuts each block out of the flat netlist as the cone of
+its output nets, traced back to the nets that bas_lane.sv connects to its
+inputs. The scan inputs of the flops in the cone are cut and driven with
+random values. The run stops when the cone reaches a partition input other
+than the block's own and the scan controls, or a cell of another block that
+is not a buffer or inverter. The cells are the platform's Verilog models,
+shaped by the scan shift check's generator.
+
+Both designs run in functional mode (``scan_en`` and ``scan_mode`` low) on
+the same stimulus, and every output port of the block is compared in the
+middle of every cycle after the first reset. An unknown bit on the RTL side
+matches any netlist value. The run fails on a mismatch, on fewer compares
+than planned, on a simulator error, and when the stimulus misses its aims:
+no loss-flagged entry, drop or reset in the buffer, or AM lock in fewer than
+half the cycles or fewer than 100 complete frames.
+
+The stimulus of each block is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Block
+     - Clocks
+     - Stimulus
+   * - u_eb
+     - core_clk 1.0 ns, lane_clk 4.9 to 5.4 ns from one cycle to the next
+     - An entry of random data in seven of eight lane cycles. Resets that
+       assert the flush and the lane reset in either order, as the
+       partition does, and end the flush 8 to 15 core cycles after the lane
+       reset. Core clock holds of 40 to 300 cycles, which fill the buffer
+       and drop entries.
+   * - u_am_lock
+     - lane_clk 5.12 ns
+     - Frames of an AM, 128 data blocks and a CRC block, followed by 1 to
+       6 idle blocks and now and then 20 to 100, so that frames start at
+       both block positions of the PHY word. One frame in nine carries a
+       fault that must end AM lock: a data block replaced or with an
+       invalid header, a wrong CRC block, no idle block after the CRC
+       block, an unknown control block, or an AM with a wrong pattern or a
+       set zero field. One word in ten is not valid and carries random
+       data. Block lock drops for up to 40 cycles, and resets.
+
+The table gives the runs of 100,000 cycles of the block's output clock
+with seed 1. A compare is one output port in one cycle. The check takes
+about 90 s with the two simulations side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 42
+
+   * - Input
+     - Block
+     - Compares
+     - Result
+     - Stimulus reached
+   * - Final partition of run lane-r1 (6_final.odb)
+     - u_eb
+     - 200,000
+     - PASS, 0 mismatches
+     - 15,141 entries read, 57 with the loss flag, 1,533 dropped, 43
+       resets, 57 core clock holds
+   * -
+     - u_am_lock
+     - 600,000
+     - PASS, 0 mismatches
+     - AM lock in 93,806 cycles (93%), 1,284 markers, 1,209 words 63 with
+       their CRC block, 154 frames with a fault
+   * - Partition of the release build after global routing
+       (5_1_grt.odb), before its final database
+     - both
+     - 800,000
+     - PASS, 0 mismatches
+     - The same figures as above
+   * - Netlist copy with the D pins of u_eb g_entry[7].entry_q[3] and
+       entry_q[4] swapped, and the scan enable of u_am_lock count_q[3]
+       tied high
+     - both
+     - 800,000
+     - FAIL
+     - u_eb 4,904 mismatches (rd_data_q bits 3 and 4), u_am_lock 137,523
+   * - RTL copy (RTL_ROOT) in which pcs_am_lock takes an AM right after
+       the CRC block
+     - both
+     - 800,000
+     - FAIL
+     - u_am_lock 8,923 mismatches, u_eb passes
+
+With seed 2 (COSIM_SEED=2), the lane-r1 partition passed as well, with
+15,189 entries read (63 with the loss flag) and AM lock in 92,810 cycles
+with 1,185 complete frames.
+
+The sign-off command's RTL compare reports registers of these two blocks as
+different after the scan swap, where synthesis merged a count bit of each
+buffer pointer into its Gray register and recoded the AM lock state
+one-hot. This check shows that the outputs of both blocks match the RTL on
+the stimulus above. It compares outputs only, never registers, so a
+register that differs without reaching an output within the run is not
+seen. It covers the functional mode only, and only these two blocks. The
+cells have no delay other than 20 ps from clock to output, and the lane
+clock's rising edges are kept at least 150 ps from the core clock's, so
+that both designs capture a crossing pointer in the same cycle.
+Metastability and the order of near edges are therefore not exercised. The
+block inputs are driven directly, so the stimulus includes data that the
+partition never sends, but it follows only the partition's usual reset
+order.
