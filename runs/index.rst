@@ -85,3 +85,13 @@ A dash means the stage did not produce the figure.
      - 0 (router); sign-off drc passes
      - 3,761
      - top-r1.rst
+   * - lane-r2
+     - 0336647 build from a clean clone, 938c40f sign-off
+     - bas_lane
+     - routed, ECO, GDS, views, full sign-off (OPEN on the rtl tool row)
+     - +10.0 / 0 (sign-off, func SS)
+     - +10.5
+     - 0
+     - 0 (router); sign-off drc passes
+     - 2,202
+     - lane-r2.rst
