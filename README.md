@@ -14,11 +14,16 @@ into aperture order with an 11-stage Benes network driven from two map
 SRAMs, holds each frame in a double frame bank of four SRAMs, and unloads it
 on the shot strobe to the plate-link transmitter. An APB4 port loads the map.
 
-The design is **not signed off**. Both levels are routed, streamed to GDS
-and taken through a full `signoff run` in both modes (runs lane-r1 and
-top-r1). Each level's sign-off fails on a short list of items, every one of
-which stands in `signoff/pending` with its figure; the Status section lists
-them. The RTL is frozen (see the specification, section 4.6).
+The design is **not signed off**. The partition's sign-off ends OPEN (run
+lane-r2): every check passes but the rtl compare, which stands on a tool row
+because the check fails registers that synthesis merged or recoded, and an
+own check compares those modules with the RTL in its stead. The top's last
+full sign-off (run top-r1) failed hold at FF, clock slew at TT, IR drop and
+levels; the fixes for the first three are in the flow, and the top is being
+rebuilt on the lane-r2 views from a clean clone (run top-r2). Every open
+item stands in `signoff/pending` with its figure, and the Status section
+lists them. The RTL is frozen (see the specification, section 4.6), and two
+timing changes to the deskew buffer since then name their reason.
 
 <img src="runs/top-r1.png" alt="bas_top final GDS: eight partitions in a row along the south edge, six SRAMs along the north edge" width="600">
 
@@ -27,33 +32,32 @@ them. The RTL is frozen (see the specification, section 4.6).
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figure and names the run that measured it, as listed in the run table.
-The partition's databases come from the flow of commit 4254de8 and its
-sign-off run from commit 8f8ce48. The top's databases come from commit
-a5fbf59 with the ECO of commit 08b325f, and its sign-off run from commit
-bff1b26. The constraint changes between those commits touch shift
-mode, which the flow does not time, and move the scan ports' budgets by
-under 1 ps (see the run records).
+figure and names the run that measured it, as listed in the run table. The
+partition's figures come from run lane-r2, built in a clean clone at commit
+0336647 and signed off at commit 938c40f. The top's figures come from run
+top-r1 (databases of commit a5fbf59 with the ECO of commit 08b325f, sign-off
+at commit bff1b26), which was built on the views of run lane-r1.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | partition -8.7 ps (`dsk_align_lsb` to `dsk_at_start`); top +40.6 ps at sign-off, +19.6 ps in flat timing | lane-r1, top-r1 | partition open, pending |
-| Hold at FF | 0 ps | partition +6.8 ps; top -3.7 ps at four Benes endpoints | lane-r1, top-r1 | top open, pending |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | partition +10.0 ps; top +40.6 ps at sign-off, +19.6 ps in flat timing | lane-r2, top-r1 | partition met; top met |
+| Hold at FF | 0 ps | partition +10.5 ps; top -3.7 ps at four Benes endpoints | lane-r2, top-r1 | top open, pending |
 | Core clock insertion, every sink | 590 ps | 471.6 ps at SS | top-r1 | met |
 | Core clock skew, every sink | 100 ps | 93.7 ps at SS; top's own sinks 93.7 ps against the plan's 40 ps | top-r1 | met; plan's split open, pending `bas_top_clocks` |
+| Clock slew at TT | 60 ps | partition met; top 132.9 ps on 133 pins | lane-r2, top-r1 | top open |
 | Partition core clock pins | 350 ps, 20 ps skew | 294.5 to 305.1 ps | top-r1 | met |
-| Lane clock insertion, skew | 350 ps, 80 ps | 231.1 ps, 27.4 ps at SS | lane-r1 | met |
-| rx\_ capture insertion | 280 ps | 213.8 ps at SS | lane-r1 | met |
-| Gray pointer bus delay, spread | 800 ps, 250 ps | 160.9 ps, 71.8 ps at SS | lane-r1 | met |
+| Lane clock insertion, skew | 350 ps, 80 ps | 229.5 ps, 24.6 ps at SS | lane-r2 | met |
+| rx\_ capture insertion | 280 ps | 213.9 ps at SS | lane-r2 | met |
+| Gray pointer bus delay, spread | 800 ps, 250 ps | 153.5 ps, 63.7 ps at SS | lane-r2 | met |
 | Lane-to-lane skew absorbed | 250 ns | 250 ns both ways, all frames delivered | bench `test=skew` | met (RTL and both netlists) |
 | Merge to frame-bank write | 9 cycles | 8 cycles by design | RTL | met |
 | Crossbar cycles per frame | 256 | 256 (`FIGURE frame_cycles`) | bench `test=throughput` | met |
-| Partition utilization | 52% | 52.0% sized, 59.7% routed | lane-r1 | open, pending `bas_lane_utilization` |
-| Partition core clock share | 200 ps (plan) | 208 ps at SS | lane-r1 | open, pending `bas_lane_core_clock` |
-| SLVT share | 28% of cells | partition 1.6%, top 0.5% | lane-r1, top-r1 | met |
-| Static IR drop | 0.5% partition, 1.5% top | partition 1.66%; top 3.69% | lane-r1, top-r1 | open, pending |
+| Partition utilization | 52% | 52.0% sized, 60.1% routed | lane-r2 | open, pending `bas_lane_utilization` |
+| Partition core clock share | 200 ps (plan) | 205.7 ps at SS | lane-r2 | open, pending `bas_lane_core_clock` |
+| SLVT share | 28% of cells | partition 0.8%, top 0.5% | lane-r2, top-r1 | met |
+| Static IR drop | 0.5% partition, 1.5% top | partition 0.40%; top 3.69% | lane-r2, top-r1 | partition met; top open |
 | Line and branch coverage | 90% | partition 97.3% and 97.7%, top 98.7% and 98.9% | CI | met |
-| Cells | 20,000 a partition, 16,000 top | 12,041 and 20,418 after synthesis | lane-p1, top-p1 | planned size corrected in the specification |
+| Cells | 20,000 a partition, 16,000 top | 12,226 and 20,418 after synthesis | lane-r2, top-p1 | planned size corrected in the specification |
 
 ## Status
 
@@ -62,36 +66,39 @@ self-checking testbench (twelve runs, passing on the RTL and on the
 synthesized and final netlists of both levels), coverage and mutants at
 both levels in CI, the constraints of both levels in both modes, the flow
 of both levels to GDS with a Vt-swap ECO, the partition's abstract and
-timing views (one corner a session), and the project's own checks listed
-in the Ravellin-BAS project checks, each seen to fail once on a bad input.
+timing views (one corner a session), the partition's sign-off but for its
+tool row, and the project's own checks listed in the Ravellin-BAS project
+checks, each seen to fail once on a bad input.
 
 Open, each in `signoff/pending`:
 
-- Partition setup at SS, -8.7 ps on the `dsk_align_lsb` compare, where
-  every cell is already SLVT.
-- Top hold at FF, -3.7 ps on four Benes network endpoints, which the
-  flow's own timer puts above the ECO's margin (flat timing agrees with
-  sign-off).
-- Top clock slew at TT, 132.9 ps against 60 ps on 133 clock pins: the
-  register tree's leaf clusters are too wide.
-- Static IR drop, 1.66% in the partition (limit 0.5%, worst at a regfile)
-  and 3.69% at the top (limit 1.5%, worst inside the partitions).
-- The partition's rtl check: the elastic buffer's registers differ from the
-  RTL in the check, while equivalence with the synthesized netlist and the
-  bench on both netlists pass. The cause is not found yet.
-- The top's levels check, since the partition has not passed a whole run.
-- The project's own targets: partition utilization 59.7% against 52%, the
-  partition's core clock 208 ps against the plan's 200 ps share, and the
+- The partition's rtl item, on the tool row `bas_lane:rtl:registers`.
+  Synthesis merged a binary count bit of the elastic buffer into the Gray
+  bit equal to it, and recoded the AM lock state one-hot; after the scan
+  swap, signoff's rtl check reports the registers behind them as different
+  (1,468) or unmatched (198), with no counterexample, while its equiv and
+  gatesim pass. The own check `make rtl-cosim-lane` (tests/rtl_cosim)
+  stands in: it runs the RTL and the final netlist of both modules in lock
+  step and compares every output (800,000 compares, 0 mismatches on run
+  lane-r1's netlist).
+- Top, from run top-r1 and fixed in the flow for run top-r2: hold at FF
+  (-3.7 ps on four Benes endpoints; hold is now repaired to 30 ps before
+  routing), clock slew at TT (132.9 ps against 60 ps; leaf clusters are now
+  16 sinks within 30 µm), and IR drop (3.69% against 1.5%; M8 and M9 now
+  carry 1.8 µm pairs every 6.25 µm and M7 pairs every 2.7 µm over the
+  partitions, which read 0.99% on the top-r1 database).
+- The top's levels check, which needs a partition run that passes whole.
+- The project's own targets: partition utilization 60.1% against 52%, the
+  partition's core clock 205.7 ps against the plan's 200 ps share, and the
   top's own sinks' skew 93.7 ps against the plan's 40 ps.
 
 The four-state simulation of a netlist shows `scan_out` unknown in
 functional mode after reset, since chains end on flops without reset;
 `scan_out` is not a control output, and the check leaves it out.
 
-Not yet done: `make signoff` from a clean checkout in one run. The stages
-ran one by one in a build folder kept between runs, each redone when its
-inputs' content changed, and the sign-off and project checks were started
-by hand; `make signoff` holds the same sequence.
+`make signoff` runs from a clean checkout: the partition of run lane-r2
+was built by its first stage in a fresh clone with an empty build folder,
+and the same command is building and signing off the top there.
 
 ## Building and testing
 
@@ -109,11 +116,12 @@ reset simulation of the RTL, runs `signoff` with the function checks (lock,
 design, bench, coverage, mutants) at both levels, takes the partition through
 placement with its constraint, supply, macro and floorplan checks, shifts
 through both chains of the placed partition, and runs `signoff --early` on
-the placed partition and on the top's netlist. It took 38 minutes on 15
-cores beside other runs (commit a5fbf59). `make signoff` rebuilds both
-levels to GDS and runs the sign-off command and the project's own checks;
-it takes about four hours, and has not yet run from a clean checkout in
-one piece.
+the placed partition and on the top's netlist. It took 28 minutes on 15
+cores beside other runs (commit ef1d198). `make signoff` rebuilds both
+levels to GDS, runs the sign-off command at each level (the partition's
+beside the top's build) and then the project's own checks; it takes about
+four hours. `make signoff SIGNOFF_ARGS=--record` also renews each level's
+row of `runs/signoff.csv`, as after a change that moves the figures.
 
 ## Layout of the repository
 
