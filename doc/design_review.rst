@@ -128,8 +128,8 @@ marked planned does not exist yet.
      - The rx\_ capture registers get at most 280 ps of insertion, and the
        window is timed against the pin.
      - Hold at SS and FF on rx\_ ports at both levels, and the lane insertion
-       report for the rx\_ capture registers: run lane-r1 gives 213.8 ps of
-       insertion at SS and rx\_ hold slack of +102.6 ps at SS and +177.0 ps
+       report for the rx\_ capture registers: run lane-r2 gives 213.9 ps of
+       insertion at SS and rx\_ hold slack of +103.2 ps at SS and +176.7 ps
        at FF in the partition, and the top's sign-off (run top-r1) finds
        no rx\_ hold miss at SS or FF
    * - R2-1

@@ -141,7 +141,7 @@ $(LANE_WORK)/eco.done: $(LANE_WORK)/route.done $(LANE_WORK)/eco.sum
 	  ECO_ODB=$(LANE_RESULT)/5_3_fillcell.odb ECO_SPEF=$(LANE_RESULT)/eco.spef
 	$(LANE_ORFS) run RUN_SCRIPT=$(LANE_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_ODB=$(LANE_RESULT)/5_3_fillcell.odb ECO_SPEF=$(LANE_RESULT)/eco.spef ECO_OUT=$(LANE_RESULT)/5_4_eco.odb \
-	  ECO_SETUP_KEEP=50 ECO_HOLD_MARGIN=10 ECO_MAX_SLEW=320
+	  ECO_SETUP_KEEP=50 ECO_HOLD_MARGIN=10 ECO_HOLD_KEEP=20 ECO_MAX_SLEW=320
 	cp $(LANE_RESULT)/5_4_eco.odb $(LANE_RESULT)/5_route.odb
 	touch $@
 

@@ -179,7 +179,7 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/cts.done $(TOP_WORK)/route.sum
 # database (5_3_fillcell.odb), and the ECO result becomes 5_route.odb, which
 # the finish steps read. Hold paths within 20 ps count as missing, since
 # this timer read a Benes path 14 ps above sign-off's (run top-r1).
-TOP_ECO_ARGS = ECO_SETUP_KEEP=50 ECO_HOLD_MARGIN=20 ECO_MAX_SLEW=320
+TOP_ECO_ARGS = ECO_SETUP_KEEP=50 ECO_HOLD_MARGIN=20 ECO_HOLD_KEEP=20 ECO_MAX_SLEW=320
 
 $(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
 	rm -f $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/eco.spef

@@ -50,14 +50,9 @@ proc eco_footprints {block} {
   return $places
 }
 
-# Setup by Vt swap
 set footprints [eco_footprints $block]
 set net_count  [llength [$block getNets]]
 lassign [eco_summary "before the ECO"] setup hold
-if {$setup < 0} {
-  repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -skip_buffering -verbose
-}
 
 # Vt twin of a master, one step slower (SL to L to R) or faster
 proc eco_twin {block master step} {
@@ -80,6 +75,51 @@ proc eco_driver {block pin} {
   }
   return $inst
 }
+
+# Setup by swaps to the faster twin. repair_timing's own Vt swap crashed
+# in the global router's callback on the routed top (run top-r2), so the
+# swaps are made here. On each missing path every driver whose output
+# keeps ECO_HOLD_KEEP ps of hold slack is swapped, and the design is timed
+# again for each pass.
+set hold_keep $::env(ECO_HOLD_KEEP)
+set setup_swaps 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  set path_pins {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
+    }
+    lappend path_pins $pins
+  }
+  set chosen {}
+  foreach pins $path_pins {
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [eco_driver $block $pin]
+      if {$inst eq "" || [dict exists $chosen [$inst getName]]} {
+        continue
+      }
+      set twin [eco_twin $block [$inst getMaster] 1]
+      set slack [get_property $pin slack_min]
+      if {$twin eq "" || ($slack ne "INF" && $slack < $hold_keep)} {
+        continue
+      }
+      dict set chosen [$inst getName] [list $inst $twin]
+    }
+  }
+  dict for {name swap} $chosen {
+    lassign $swap inst twin
+    $inst swapMaster $twin
+  }
+  incr setup_swaps [dict size $chosen]
+  if {![dict size $chosen]} {
+    break
+  }
+}
+utl::info FLW 749 "$setup_swaps cells swapped to their faster twin for setup"
 
 # Hold by swaps to the slower twin. This flow's timer reads hold a few ps
 # off sign-off's, so paths within ECO_HOLD_MARGIN ps count as missing. On
