@@ -95,3 +95,13 @@ A dash means the stage did not produce the figure.
      - 0 (router); sign-off drc passes
      - 2,202
      - lane-r2.rst
+   * - top-r2
+     - 938c40f build from a clean clone, 2884a59 ECO and sign-off
+     - bas_top
+     - routed on lane-r2's views, ECO, GDS, full sign-off (FAIL: clock slew on 4 pins, data slew on 9 pins)
+     - +14.8 / 0 (sign-off, SS)
+     - +13.0
+     - 0
+     - 0 (router); sign-off drc passes
+     - 3,973
+     - top-r2.rst

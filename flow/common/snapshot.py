@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 # Run as: klayout -zz -r flow/common/snapshot.py -rd layout=FILE -rd png=OUT
-#         [-rd lefs="a.lef b.lef"] [-rd width=900]
+#         [-rd lefs="a.lef b.lef"] [-rd width=900] [-rd hide="80/0 90/0"]
 import os
 
 import pya
@@ -25,6 +25,14 @@ view = pya.LayoutView()
 view.load_layout(layout_file, options, True)
 view.max_hier()
 view.zoom_fit()
+
+# Layers given as LAYER/DATATYPE are hidden, such as a supply mesh that
+# covers the cells
+hidden = set(globals().get("hide", "").split())
+if hidden:
+    for layer in view.each_layer():
+        if f"{layer.source_layer}/{layer.source_datatype}" in hidden:
+            layer.visible = False
 
 cell_box = view.active_cellview().cell.dbbox()
 height = int(pixels * cell_box.height() / max(cell_box.width(), 1e-6))

@@ -17,35 +17,38 @@ on the shot strobe to the plate-link transmitter. An APB4 port loads the map.
 The design is **not signed off**. The partition's sign-off ends OPEN (run
 lane-r2): every check passes but the rtl compare, which stands on a tool row
 because the check fails registers that synthesis merged or recoded, and an
-own check compares those modules with the RTL in its stead. The top's last
-full sign-off (run top-r1) failed hold at FF, clock slew at TT, IR drop and
-levels; the fixes for the first three are in the flow, and the top is being
-rebuilt on the lane-r2 views from a clean clone (run top-r2). Every open
-item stands in `signoff/pending` with its figure, and the Status section
-lists them. The RTL is frozen (see the specification, section 4.6), and two
-timing changes to the deskew buffer since then name their reason.
+own check compares those modules with the RTL in its stead. The top, built
+on the lane-r2 partition (run top-r2), now meets setup, hold and IR drop,
+and its sign-off fails on 9 data pins and 4 clock pins of the transmit port
+over their slew limits, and on levels, which needs a partition run that
+passes whole. Every open item stands in `signoff/pending` with its figure,
+and the Status section lists them. The RTL is frozen (see the
+specification, section 4.6), and two timing changes to the deskew buffer
+since then name their reason.
 
-<img src="runs/top-r1.png" alt="bas_top final GDS: eight partitions in a row along the south edge, six SRAMs along the north edge" width="600">
+<img src="runs/top-r2.png" alt="bas_top final GDS: eight partitions in a row along the south edge, six SRAMs along the north edge" width="600">
 
-*bas_top final GDS with the eight partitions merged (run top-r1).*
+*bas_top final GDS with the eight partitions merged and the M8 and M9 mesh
+hidden (run top-r2).*
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figure and names the run that measured it, as listed in the run table. The
-partition's figures come from run lane-r2, built in a clean clone at commit
-0336647 and signed off at commit 938c40f. The top's figures come from run
-top-r1 (databases of commit a5fbf59 with the ECO of commit 08b325f, sign-off
-at commit bff1b26), which was built on the views of run lane-r1.
+figure and names the run that measured it, as listed in the run table.
+Both levels were built from synthesis in one fresh clone with an empty
+build folder: the partition (run lane-r2) at commit 0336647, signed off at
+commit 938c40f, and the top (run top-r2) by `make signoff` at commit
+938c40f, with its ECO and sign-off at commit 2884a59.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | partition +10.0 ps; top +40.6 ps at sign-off, +19.6 ps in flat timing | lane-r2, top-r1 | partition met; top met |
-| Hold at FF | 0 ps | partition +10.5 ps; top -3.7 ps at four Benes endpoints | lane-r2, top-r1 | top open, pending |
-| Core clock insertion, every sink | 590 ps | 471.6 ps at SS | top-r1 | met |
-| Core clock skew, every sink | 100 ps | 93.7 ps at SS; top's own sinks 93.7 ps against the plan's 40 ps | top-r1 | met; plan's split open, pending `bas_top_clocks` |
-| Clock slew at TT | 60 ps | partition met; top 132.9 ps on 133 pins | lane-r2, top-r1 | top open |
-| Partition core clock pins | 350 ps, 20 ps skew | 294.5 to 305.1 ps | top-r1 | met |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | partition +10.0 ps; top +14.8 ps | lane-r2, top-r2 | met |
+| Hold at SS and FF | 0 ps | partition +10.5 ps; top +13.0 ps | lane-r2, top-r2 | met |
+| Data slew | 320 ps | top 322.5 ps on 9 pins of the `tx_ready` net at FF | top-r2 | open, pending |
+| Clock slew at TT | 60 ps | partition met; top 140.4 ps on 4 of 4,727 pins | lane-r2, top-r2 | open, pending |
+| Core clock insertion, every sink | 590 ps | 487.0 ps at SS | top-r2 | met |
+| Core clock skew, every sink | 100 ps | 79.5 ps at SS; top's own sinks 75.2 ps and partition pins 42.9 ps against the plan's 40 ps and 20 ps | top-r2 | met; plan's split open, pending `bas_top_clocks` |
+| Partition core clock pins | 350 ps | 278.5 to 321.4 ps | top-r2 | met |
 | Lane clock insertion, skew | 350 ps, 80 ps | 229.5 ps, 24.6 ps at SS | lane-r2 | met |
 | rx\_ capture insertion | 280 ps | 213.9 ps at SS | lane-r2 | met |
 | Gray pointer bus delay, spread | 800 ps, 250 ps | 153.5 ps, 63.7 ps at SS | lane-r2 | met |
@@ -54,8 +57,9 @@ at commit bff1b26), which was built on the views of run lane-r1.
 | Crossbar cycles per frame | 256 | 256 (`FIGURE frame_cycles`) | bench `test=throughput` | met |
 | Partition utilization | 52% | 52.0% sized, 60.1% routed | lane-r2 | open, pending `bas_lane_utilization` |
 | Partition core clock share | 200 ps (plan) | 205.7 ps at SS | lane-r2 | open, pending `bas_lane_core_clock` |
-| SLVT share | 28% of cells | partition 0.8%, top 0.5% | lane-r2, top-r1 | met |
-| Static IR drop | 0.5% partition, 1.5% top | partition 0.40%; top 3.69% | lane-r2, top-r1 | partition met; top open |
+| SLVT share | 28% of cells | partition 0.8%, top 0.3% | lane-r2, top-r2 | met |
+| Static IR drop | 0.5% partition, 1.5% top | partition 0.40%; top 0.95% VDD, 1.01% VSS | lane-r2, top-r2 | met |
+| Power at SS, workload | none | partition 16.9 mW; top 192.9 mW | lane-r2, top-r2 | |
 | Line and branch coverage | 90% | partition 97.3% and 97.7%, top 98.7% and 98.9% | CI | met |
 | Cells | 20,000 a partition, 16,000 top | 12,226 and 20,418 after synthesis | lane-r2, top-p1 | planned size corrected in the specification |
 
@@ -66,9 +70,9 @@ self-checking testbench (twelve runs, passing on the RTL and on the
 synthesized and final netlists of both levels), coverage and mutants at
 both levels in CI, the constraints of both levels in both modes, the flow
 of both levels to GDS with a Vt-swap ECO, the partition's abstract and
-timing views (one corner a session), the partition's sign-off but for its
-tool row, and the project's own checks listed in the Ravellin-BAS project
-checks, each seen to fail once on a bad input.
+timing views (one corner a session), timing and IR drop at both levels,
+and the project's own checks listed in the Ravellin-BAS project checks,
+each seen to fail once on a bad input.
 
 Open, each in `signoff/pending`:
 
@@ -79,26 +83,34 @@ Open, each in `signoff/pending`:
   (1,468) or unmatched (198), with no counterexample, while its equiv and
   gatesim pass. The own check `make rtl-cosim-lane` (tests/rtl_cosim)
   stands in: it runs the RTL and the final netlist of both modules in lock
-  step and compares every output (800,000 compares, 0 mismatches on run
-  lane-r1's netlist).
-- Top, from run top-r1 and fixed in the flow for run top-r2: hold at FF
-  (-3.7 ps on four Benes endpoints; hold is now repaired to 30 ps before
-  routing), clock slew at TT (132.9 ps against 60 ps; leaf clusters are now
-  16 sinks within 30 µm), and IR drop (3.69% against 1.5%; M8 and M9 now
-  carry 1.8 µm pairs every 6.25 µm and M7 pairs every 2.7 µm over the
-  partitions, which read 0.99% on the top-r1 database).
+  step and compares every output (800,000 compares, 0 mismatches on the
+  final netlists of runs lane-r1 and lane-r2).
+- Top data slew at FF, 322.5 ps against 320 ps on 9 pins, all on the net
+  of `tx_ready`'s BUFx24 with 81 loads, which needs a buffer tree before
+  routing.
+- Top clock slew at TT, 140.4 ps against 60 ps on 4 clock pins, all on one
+  leaf of the `tx_data` registers whose sinks span 91 µm: the tree builder
+  did not hold the 30 µm cluster diameter asked for.
 - The top's levels check, which needs a partition run that passes whole.
 - The project's own targets: partition utilization 60.1% against 52%, the
   partition's core clock 205.7 ps against the plan's 200 ps share, and the
-  top's own sinks' skew 93.7 ps against the plan's 40 ps.
+  top's clock split (own sinks 75.2 ps against 40 ps, partition pins 42.9 ps
+  against 20 ps).
 
-The four-state simulation of a netlist shows `scan_out` unknown in
-functional mode after reset, since chains end on flops without reset;
-`scan_out` is not a control output, and the check leaves it out.
+Weaknesses that no check fails: the mutation runs pass but leave survivors
+(at the top run's last count three in the all-outputs set and three in the
+control set, in the deskew buffer, descrambler, Gray base, AM lock CRC
+load, a synchronizer constant and the frame bank's fill count), which have
+no better test yet. The four-state simulation of a netlist shows `scan_out`
+unknown in functional mode after reset, since chains end on flops without
+reset; `scan_out` is not a control output, and the check leaves it out.
 
-`make signoff` runs from a clean checkout: the partition of run lane-r2
-was built by its first stage in a fresh clone with an empty build folder,
-and the same command is building and signing off the top there.
+`make signoff` was run from a fresh clone with an empty build folder. It
+built both levels and signed off the partition, and then stopped at the
+top's ECO, whose Vt-swap repair crashed; after the ECO fix, the top's
+stages from the ECO on and its sign-off ran by
+`make -f flow/bas_top.mk top-signoff` in the same clone. The project's own
+checks of the top ran on its final database from the working checkout.
 
 ## Building and testing
 
