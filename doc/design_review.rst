@@ -71,7 +71,7 @@ marked planned does not exist yet.
        channel of at least 25 µm that opens south.
      - flow/check_floorplan.py on the partition's pin edges and orientations;
        the top's global route without overflow and its detailed route
-       without markers (run top-r1)
+       without markers (runs top-r1 and top-r2)
    * - DR-6
      - The core reset pipeline to the partitions was made of scan flops. In
        shift its last stage carried chain data and reset the partitions on
@@ -80,7 +80,7 @@ marked planned does not exist yet.
      - The pipeline belongs to the reset synchronizer, is kept out of the
        chains and ends in a scan_mode mux.
      - Scan shift simulation of the top through all 20 chains with the eight
-       partitions, on the final netlists of run top-r1
+       partitions, on the final netlists of runs top-r1 and top-r2
    * - DR-7
      - An asynchronously asserted core reset dropped tx_valid at a random
        instant, inside the 450 ps output window about 45% of the time. A
@@ -130,7 +130,7 @@ marked planned does not exist yet.
      - Hold at SS and FF on rx\_ ports at both levels, and the lane insertion
        report for the rx\_ capture registers: run lane-r2 gives 213.9 ps of
        insertion at SS and rx\_ hold slack of +103.2 ps at SS and +176.7 ps
-       at FF in the partition, and the top's sign-off (run top-r1) finds
+       at FF in the partition, and the top's sign-off (runs top-r1 and top-r2) finds
        no rx\_ hold miss at SS or FF
    * - R2-1
      - Frame period 338 ns, lane 3 leads by 100 ns and its AM for frame n is
