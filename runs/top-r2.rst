@@ -134,7 +134,42 @@ listed in ``signoff/pending``:
   top-r1), all on the 91 µm leaf named above.
 - levels: the partition's own run is OPEN on its rtl tool row.
 
-5 Next pass
+5 Project checks on the final databases
+=======================================
+
+The project's own checks of the top ran from the working checkout at
+commit 2884a59 on the final databases of runs top-r2 and lane-r2, and
+those of the partition ran inside ``make signoff`` in the clone. The table
+gives each result.
+
+==================================  ==========================================
+Check                               Result
+==================================  ==========================================
+scan-shift-top                      PASS, 20 chains with all eight partitions,
+                                    0 errors
+scan-shift-lane                     PASS, 2 chains (2,359 and 369 flops),
+                                    0 errors
+four-state-netlist                  PASS, 3,905 samples, 0 unknown control
+                                    outputs after each reset
+rtl-cosim-lane                      PASS on the lane-r2 netlist, outputs of
+                                    u_eb and u_am_lock against the RTL
+flat-timing, func                   PASS: core_clk setup +5.6 ps at SS, hold
+                                    +12.7 ps at FF; apb_pclk hold +13.6 ps
+flat-timing, shift                  PASS, worst hold +12.7 ps at FF
+targets-top                         PASS, SLVT 0.3% of 28,245 cells
+targets-lane                        FAIL: utilization 60.1%; SLVT 0.8% passes
+top clock report                    FAIL: own sinks' skew 75.2 ps against the
+                                    plan's 40 ps, partition pins 42.9 ps
+                                    against 20 ps; every other limit met
+lane clock and Gray reports         FAIL at SS: core_clk 205.7 ps against the
+                                    plan's 200 ps; the Gray buses pass
+==================================  ==========================================
+
+Flat timing, with the eight partition netlists and their own SPEF, finds
+the hold miss of run top-r1 gone and reads setup 9.2 ps below sign-off,
+which times the partitions by their views.
+
+6 Next pass
 ===========
 
 - Split the ``tx_data`` leaf and buffer the ``tx_ready`` fanout before
