@@ -90,7 +90,7 @@ TOP_SYNTH_INPUTS = $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv)) \
 TOP_FLOORPLAN_INPUTS = $(TOP_WORK)/synth.sum $(call TOP_SECTION,floorplan) \
                        $(addprefix $(TOP_FLOW)/,die_area.py floorplan.tcl floorplan_post.tcl pdn.tcl) \
                        $(TOP_COMMON)/scan_swap.tcl
-TOP_PLACE_INPUTS = $(TOP_WORK)/floorplan.sum $(call TOP_SECTION,place) $(TOP_FLOW)/place_post.tcl \
+TOP_PLACE_INPUTS = $(TOP_WORK)/floorplan.sum $(call TOP_SECTION,place) $(TOP_FLOW)/place_post.tcl $(TOP_FLOW)/resize_pre.tcl \
                    $(TOP_COMMON)/scan_stitch.tcl
 TOP_CTS_INPUTS   = $(TOP_WORK)/place.sum $(call TOP_SECTION,cts) \
                    $(addprefix $(TOP_FLOW)/,cts_pre.tcl cts_post.tcl) $(TOP_COMMON)/vt_swap.tcl

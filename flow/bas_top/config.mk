@@ -104,6 +104,12 @@ export SLEW_MARGIN = 20
 export TOP_FANOUT_LIMIT = 32
 export TOP_FANOUT_SPAN  = 40
 
+# The placement repair splits signal nets of more than 32 loads: one
+# BUFx10 with 101 loads in u_core_regs reached 337.4 ps at FF after
+# routing (run top-r4), the only data slew miss of that run
+export PRE_RESIZE_TCL  = $(TOP_FLOW)/resize_pre.tcl
+export TOP_MAX_FANOUT  = 32
+
 # Top chains: [16] to [18] core domain, [19] APB domain. The partitions'
 # chains run from their ports straight to the partition pins.
 export SCAN_CHAINS      = core_clk 16 core_clk 17 core_clk 18 apb_pclk 19
