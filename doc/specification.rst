@@ -379,7 +379,12 @@ has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The
 top adds M7 straps and an M8 and M9 mesh fed from bumps on a 50 µm pitch,
 which are the sources for analysis. The straps that each grid places are
 listed in the table below, as pairs of VDD and VSS. SLVT cells are limited to 28% at each
-level, and flops and clock buffers are LVT.
+level. Flops are LVT, and the clock trees are built from LVT buffers and
+clock gates. At the top, the ECO on the routed database moves some clock
+buffers and gates to their RVT or SLVT twins, which keep the footprint and
+the wires, to bring the core clock's sinks into the budgets of section 3.2;
+the skew that results is measured at SS, TT and FF (section 7). The
+partition's tree stays LVT.
 
 =========  ======================  =========  ========  ========
 Level      Place                   Layer      Width     Pitch
