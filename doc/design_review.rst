@@ -71,7 +71,7 @@ marked planned does not exist yet.
        channel of at least 25 µm that opens south.
      - flow/check_floorplan.py on the partition's pin edges and orientations;
        the top's global route without overflow and its detailed route
-       without markers (runs top-r1 to top-r4)
+       without markers (runs top-r1 to top-r5)
    * - DR-6
      - The core reset pipeline to the partitions was made of scan flops. In
        shift its last stage carried chain data and reset the partitions on
@@ -80,7 +80,8 @@ marked planned does not exist yet.
      - The pipeline belongs to the reset synchronizer, is kept out of the
        chains and ends in a scan_mode mux.
      - Scan shift simulation of the top through all 20 chains with the eight
-       partitions, on the final netlists of runs top-r1, top-r2 and top-r4
+       partitions, on the final netlists of runs top-r1, top-r2, top-r4 and
+       top-r5
    * - DR-7
      - An asynchronously asserted core reset dropped tx_valid at a random
        instant, inside the 450 ps output window about 45% of the time. A
@@ -131,7 +132,8 @@ marked planned does not exist yet.
        report for the rx\_ capture registers: run lane-r3 gives 216.0 ps of
        insertion at SS (lane-r2: 213.9 ps, with rx\_ hold slack of +103.2 ps
        at SS and +176.7 ps at FF in the partition), and the top's sign-off
-       (runs top-r1, top-r2 and top-r4) finds no rx\_ hold miss at SS or FF.
+       (runs top-r1, top-r2, top-r4 and top-r5) finds no rx\_ hold miss at SS
+       or FF.
        Flat timing drives every partition's rx\_ inputs from eight
        instances of the black-box PHY view with the window of 0.30 to
        1.80 ns

@@ -242,17 +242,19 @@ It now makes the folder first.
 ============================
 
 These are results of the checks on the final databases of runs lane-r3
-and top-r4, not faults in them. Every other check of section 2 passed on
-those databases: four-state on the RTL and on both netlists, scan shift
-through both partition chains and all 20 chains of the top, rtl-cosim-lane,
-targets-lane (52.1%, SLVT 1.0%), targets-top (SLVT 0.2%), the partition's
-clock and Gray reports, and flat timing with the eight PHY instances.
+and top-r5, run as steps of ``make signoff`` at commit 5cb3f39, not faults
+in them. Every other check of section 2 passed on those databases:
+four-state on the RTL and on both netlists, scan shift through both
+partition chains and all 20 chains of the top, rtl-cosim-lane,
+targets-lane (52.1%, SLVT 1.0%), targets-top (SLVT 1.1%), the partition's
+clock and Gray reports, flat timing in both modes with the eight PHY
+instances, and the routed clock and Gray reports of both levels.
 
 ===============================  ==============================================
 Check                            Miss
 ===============================  ==============================================
-top-clock-report                 skew over the top's own core_clk sinks 88.5 ps
-                                 at SS, 77.1 ps at TT and 71.1 ps at FF,
+top-clock-report                 skew over the top's own core_clk sinks 54.0 ps
+                                 at SS, 53.9 ps at TT and 66.0 ps at FF,
                                  against the plan's 40 ps; every sink is
                                  within the specification's 100 ps
 ===============================  ==============================================

@@ -404,7 +404,8 @@ cuts, and each M7 to M8 crossing takes 2 x 2 V7 cuts. Runs top-r2 to top-r4
 were built with 0.544 µm M7 straps every 10.8 µm in the core and every
 2.7 µm over the partitions and full V7 arrays, which left 325,542 DRC
 markers of rules that stock blocks also break on a grid-only GDS, against
-75,700 with this grid.
+75,700 with this grid. On the routed top, sign-off's deck left 275,539
+such markers in run top-r4 and 84,172 with this grid in run top-r5.
 
 The drops of the two levels add, so the specification's 2% static IR limit
 per rail is split. A partition may drop 0.5% from its M6 supply pins, and
@@ -539,16 +540,17 @@ gave it, as named in the run table.
 Figure                             Limit          Plan            Measured (run)
 =================================  =============  ==============  =======================================
 Partition utilization              52%            52.2%           52.1% routed (lane-r3); 60.1% on the earlier outline (lane-r2)
-Die outline                        2.5:1          592 x 236.8 µm  544.428 x 217.890 µm (top-r4)
-Core clock insertion, any sink     590 ps         550 ps          500.7 ps at SS (top-r4, flat)
-Core clock skew                    100 ps         40 + 40 + 20    96.7 ps at SS (top-r4, flat)
+Die outline                        2.5:1          592 x 236.8 µm  544.428 x 217.890 µm (top-r5)
+Core clock insertion, any sink     590 ps         550 ps          507.9 ps at SS (top-r5, flat)
+Core clock skew                    100 ps         40 + 40 + 20    76.9 ps at SS (top-r5, flat)
+Core clock skew, top's own sinks   40 ps (plan)   40 ps           54.0 ps at SS, 66.0 ps at FF (top-r5), open
 Lane insertion, rx\_ registers     280 ps         280 ps          216.0 ps at SS (lane-r3)
 Lane insertion and skew            350 / 80 ps    350 / 80 ps     242.2 / 35.0 ps at SS (lane-r3)
 Gray bus delay and spread          800 / 250 ps   800 / 250 ps    94.9 / 9.9 ps at SS (lane-r3)
 rx\_ hold margin at SS and FF      0 ps           25 ps           +103.2 ps SS, +176.7 ps FF (lane-r2)
 Deskew release                     one cycle      610 ps          +367 ps slack, placed (top-p1)
 Static IR drop, partition          0.5%           0.5%            0.42% VDD, 0.40% VSS (lane-r3)
-Static IR drop, top                1.5%           1.5%            0.95% VDD, 1.01% VSS (top-r2)
+Static IR drop, top                1.5%           1.5%            1.08% VDD, 1.37% VSS (top-r5)
 Deskew occupancy at 250 ns skew    64 words       49 words        no loss at 250 ns (test=skew, RTL)
 Merge to last frame-bank write     9 cycles       8 cycles        8 cycles (RTL)
 frame_cycles, test=throughput      256            256             256 (test=throughput, RTL)

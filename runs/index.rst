@@ -108,8 +108,8 @@ A dash means the stage did not produce the figure.
    * - lane-r3
      - fc95731 build from a clean clone beside the lock
      - bas_lane
-     - routed, ECO, GDS, views, full sign-off (all checks pass; record
-       renewed in the release run)
+     - routed, ECO, GDS, views, full sign-off (all checks pass), signed
+       off again and release bar at 5cb3f39
      - +18.0 / 0 (sign-off, func SS)
      - +7.4
      - 0
@@ -139,3 +139,15 @@ A dash means the stage did not produce the figure.
      - 0 (router); sign-off drc passes
      - 4,037
      - top-r4.rst
+   * - top-r5
+     - 4e167b3 build from the floorplan in the clone of top-r4, b70915f
+       clock ECO, 5cb3f39 views, sign-off and release
+     - bas_top
+     - routed on lane-r3's views, ECO with clock balance, GDS, views, full
+       sign-off and release bar (all checks pass)
+     - +28.5 / 0 (sign-off, SS)
+     - +4.5 (FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 4,151
+     - top-r5.rst

@@ -136,5 +136,27 @@ partition's core clock share were removed, both met as the table shows.
 The ECO stage's own timer read setup at -1059.5 ps on two endpoints after
 its single hold swap, while its path report below that line listed only
 met paths and sign-off's slack check passed on the final database with
-its extracted SPEF. The cause was not examined; the figure is the ECO
-script's and not sign-off's.
+its extracted SPEF. The figure is the ECO script's and not sign-off's. A
+later probe read the ECO's output again in a fresh OpenROAD session, with
+the same Liberty, constraints and SPEF as the ECO (``5_4_eco.odb`` and
+``eco.spef`` of this run): setup was +19.5 ps at SS, the ECO's own figure
+from before the swap, and +125.9 ps at FF. The -1059.5 ps belongs to the
+incremental update inside the ECO session after the swap, which also
+printed that no common period was found between ``core_clk`` and
+``lane_clk``; why that update went wrong was not found.
+
+5 Release run
+=============
+
+The partition's databases of this run were signed off again, unchanged,
+by ``make signoff SIGNOFF_ARGS=--record`` at commit 5cb3f39, beside run
+top-r5: SIGNOFF PASS bas_lane with 29 checks and the same figures (setup
++18.0 ps, hold +7.4 ps). ``lane-r3-signoff.txt`` is now that run's console
+output. ``signoff run signoff/bas_lane.toml --release`` then gave SIGNOFF
+PASS bas_lane with 30 checks, record included
+(``release-1.0-bas_lane.txt``). At a release the partition bench
+(``tb/bas_lane_tb.sv``) does not count, and the mutants check passed with
+three survivors: 17 (``over_latest``, argued equivalent), and 24 (bit 4 of
+``since_start_next + 64`` in ``older_occupancy``) and 101 (the clear value
+of ``older_valid_q``), which the partition bench kills in the other runs
+and the tile bench does not.
