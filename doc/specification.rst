@@ -243,6 +243,89 @@ path needs 4 ps and about 25 ps of margin remains without delay cells at the
 ports. Setup has 5.119 - 1.80 - 0.15 = 3.17 ns for the input path before the
 capture insertion is added.
 
+3.5 Top clock tree
+------------------
+
+The tree builder makes the top's ungated register tree and each gated tree
+separately and matches them only on their means. In run top-r5 the top's
+own sinks came out of the tree 119.7 ps apart at SS on the placement wire
+model, 98 ps of it inside the ungated tree, and routed 121.5 ps apart. Each
+subtree is therefore balanced on its earliest and latest sinks after the
+tree is built. The window ends at the latest sink and is 24 ps wide. Going
+down from the root, a subtree that is narrower than the window but starts
+early gets LVT delay buffers (BUFx2, about 20 ps each at SS) at its input,
+as many as bring it nearest the window's centre without passing its end,
+and a wider subtree is split into its own subtrees. Delay is only added,
+so the latest sink stays where the tree builder put it. Each SRAM clock
+gate takes the place of the SRAM's own leaf buffer and is fed from the
+input of the leaf buffer nearest to the SRAM's clock pin.
+
+On run top-r5 the placement estimate matched the extracted arrivals within
+7.9 ps (one standard deviation per leaf), and whole gated trees came out up
+to 15 ps earlier or 8 ps later on average than the model, since the router
+puts some of their wires on M6 and M7 with about 60% of M5's resistance.
+The 16 ps between the 24 ps window and the plan's 40 ps is left for that
+difference. Clock nets held to M4 and M5 did not serve: the frame-bank
+write gate sits between two SRAMs that block M4, and its tree came out
+75 ps later than the rest at global route (run top-r6a).
+
+3.6 Repair margins
+------------------
+
+The flow repairs timing with its own timer before routing, on estimated
+parasitics, and the ECO repairs it on the routed database with extracted
+parasitics. Each margin covers how much better the flow's timer reads than
+sign-off's on the same endpoints. On the routed databases of runs lane-r3
+and top-r5 the flow's timer gives sign-off's figures once it reads the
+SPEF before the constraints, and the ECO's timer reads hold within 0.8 ps
+of sign-off at FF. The table gives the differences by stage (flow minus
+sign-off, positive where the flow is optimistic) on endpoints that
+sign-off puts within 50 ps of hold or 100 ps of setup.
+
+=========================================  =========  ======  =====  =====
+Comparison (run top-r5 or lane-r3)         Endpoints  Median  p95    Max
+=========================================  =========  ======  =====  =====
+Top hold FF, global route                  1,009      2.3     18.6   44.5
+Top hold TT, global route                  61         16.3    34.0   52.9
+Top setup SS, global route                 276        19.4    32.3   37.0
+Top tx_ready setup SS, tree (20 worst)     20                        92.2
+Top tx_ready hold FF, global route         5                         -9.4
+Top hold FF, ECO                           1,009      0.0     0.0    0.7
+Lane hold FF, global route                 3,634      0.8     4.0    11.4
+Lane setup SS, global route                178        4.9     8.5    10.9
+Lane hold FF, ECO                          3,634      0.0     0.0    0.8
+=========================================  =========  ======  =====  =====
+
+The largest top hold differences are on the long port wires into the
+partitions, which global route reads slow. The margins follow.
+
+=============================  =======  =======  ==========================================
+Margin                         Level    Value    Reason
+=============================  =======  =======  ==========================================
+Hold, tree and global route    top      20 ps    p95 of the global-route difference
+Hold into the partitions       top      50 ps    44.5 ps at most, on the port wires
+Hold corners repaired          top      SS, TT,  TT read up to 52.9 ps better and was
+                                        FF       not repaired before
+Setup, tree and global route   top      40 ps    37.0 ps at most
+tx_ready hold                  top      0 ps     the flow reads it 9.4 ps or more worse
+tx_ready setup kept            top      100 ps   the tree read it up to 92.2 ps better
+Hold, ECO                      top      15 ps    0.7 ps at FF; 12.0 ps at SS from the
+                                                 order of the reference pins
+Hold, tree and global route    lane     15 ps    11.4 ps at most
+Setup, tree and global route   lane     0 ps     only output ports read up to 10.9 ps
+                                                 better, each with 79 ps at sign-off
+Hold, ECO                      lane     10 ps    0.8 ps at most
+=============================  =======  =======  ==========================================
+
+The differences have three causes besides the estimates. The clock ECO of
+release 1.0 read each sink at its late arrival with the 5% derate, about
+29 ps later than sign-off's mid-point, which is why its windows used
+relative figures only. The partition ECO's summary of -1059.5 ps was a
+stale worst slack after the Vt swaps, which a full update reads as
++19.5 ps. The flow leaves the registers behind clock gates untimed in
+shift mode, where the kit's ICG view stops the clock with SE high, so
+sign-off's shift-mode hold in the partition is 4.5 ps below the flow's.
+
 4 Floorplan
 ===========
 
@@ -379,12 +462,8 @@ has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The
 top adds M7 straps and an M8 and M9 mesh fed from bumps on a 50 µm pitch,
 which are the sources for analysis. The straps that each grid places are
 listed in the table below, as pairs of VDD and VSS. SLVT cells are limited to 28% at each
-level. Flops are LVT, and the clock trees are built from LVT buffers and
-clock gates. At the top, the ECO on the routed database moves some clock
-buffers and gates to their RVT or SLVT twins, which keep the footprint and
-the wires, to bring the core clock's sinks into the budgets of section 3.2;
-the skew that results is measured at SS, TT and FF (section 7). The
-partition's tree stays LVT.
+level. Flops are LVT, and the clock trees of both levels are built from LVT
+buffers and clock gates only.
 
 =========  ======================  =========  ========  ========
 Level      Place                   Layer      Width     Pitch
@@ -426,6 +505,12 @@ the synthesized partition grown to its final cell area at 52% utilization
 ended at 60.1%; the RTL did not change with it. From here on, a change to
 the RTL needs a reason from a report, a review finding or a failing test,
 and the commit that makes it names that reason.
+
+Release 1.1 reopened the RTL once for the SRAM clock gates of section 6.
+Sign-off's power check of release 1.0 put 86.2 mW of the tile's 193.0 mW
+in the clock pins of the sixteen deskew regfiles, which were clocked every
+core cycle while the buffer writes and reads about one cycle in five. The
+outline did not change.
 
 =====================  ==========  ===========  ========================
 Outline                Width       Height       Origin of the figure
@@ -526,7 +611,10 @@ every reset comes from its port.
 Clock gates are ICG cells behind bas_clock_gate with SE tied to scan_en. They
 gate the EB entries, the deskew output register, the merge and Benes
 pipeline, the frame-bank data registers, the map staging and the APB
-registers.
+registers, and every SRAM clock pin. Each regfile's wclk is gated by its
+write enable and its rclk by its read enable, and each top SRAM's clk by
+its chip enable. The enables stay on the SRAM pins as well, so a gate that
+stays open changes no data. In shift mode every gate is open.
 
 7 Figures from runs
 ===================
@@ -555,3 +643,43 @@ Deskew occupancy at 250 ns skew    64 words       49 words        no loss at 250
 Merge to last frame-bank write     9 cycles       8 cycles        8 cycles (RTL)
 frame_cycles, test=throughput      256            256             256 (test=throughput, RTL)
 =================================  =============  ==============  =======================================
+
+8 Power
+=======
+
+Sign-off's power check takes each level at TT on the workload's activity,
+and the tile's figure adds the eight partitions' own figures and the macro
+figures of section 4.5 to the top's cells and SRAMs. In release 1.0 the
+tile took 193.0 mW, split as the table shows.
+
+==================================================  ========
+Part (release 1.0, runs lane-r3 and top-r5)          mW
+==================================================  ========
+Sixteen deskew regfiles, kit Liberty                 88.3
+Macro figures for analysis (2, 5 and 8 mW a macro)   68.0
+Six top SRAMs, kit Liberty                           16.9
+Partition logic, 1.83 mW each                        14.6
+Top logic                                            5.2
+==================================================  ========
+
+86.2 mW of the regfiles' share, and 16.1 mW of the top SRAMs', is internal
+power of their clock pins, at 1.345 pJ for each rising and each falling
+edge, every core cycle. With the clock gates of section 6, a pin sees two
+edges only in the cycles in which its enable is high. On the partition's
+workload the write enable is high in 16.8% of the cycles and the read enable
+in 8.1%, and on the tile's workload the chip enables of banks A and B and of
+the map SRAMs in 14.0%, 12.9% and 15.1%. The expected figures follow, before
+any change in the clock trees and repair cells.
+
+==================================  ===========  ===========  ========
+Figure                              Release 1.0  Expected     Aim
+==================================  ===========  ===========  ========
+Regfile clock pins, one partition   10.77 mW     1.34 mW
+Partition, sign-off figure          16.86 mW     7.43 mW      10.0 mW
+Top SRAM clock pins                 16.15 mW     2.26 mW
+Tile, sign-off figure               193.0 mW     103.7 mW     135 mW
+==================================  ===========  ===========  ========
+
+The aims stand in each level's sign-off configuration as goals on
+power_mw. The top's cell area has a goal below release 1.0's 4,151.2 µm²,
+to be met through fewer hold cells.

@@ -93,9 +93,10 @@ TOP_FLOORPLAN_INPUTS = $(TOP_WORK)/synth.sum $(call TOP_SECTION,floorplan) \
 TOP_PLACE_INPUTS = $(TOP_WORK)/floorplan.sum $(call TOP_SECTION,place) $(TOP_FLOW)/place_post.tcl $(TOP_FLOW)/resize_pre.tcl \
                    $(TOP_COMMON)/scan_stitch.tcl
 TOP_CTS_INPUTS   = $(TOP_WORK)/place.sum $(call TOP_SECTION,cts) \
-                   $(addprefix $(TOP_FLOW)/,cts_pre.tcl cts_post.tcl) $(TOP_COMMON)/vt_swap.tcl
-TOP_ROUTE_INPUTS = $(TOP_WORK)/cts.sum $(call TOP_SECTION,route) $(TOP_COMMON)/vt_swap.tcl
-TOP_ECO_INPUTS   = $(TOP_WORK)/route.sum $(TOP_COMMON)/eco_extract.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_COMMON)/eco.tcl
+                   $(addprefix $(TOP_FLOW)/,cts_pre.tcl cts_post.tcl partition_hold.tcl) $(TOP_COMMON)/vt_swap.tcl
+TOP_ROUTE_INPUTS = $(TOP_WORK)/cts.sum $(call TOP_SECTION,route) $(addprefix $(TOP_FLOW)/,grt_pre.tcl grt_post.tcl partition_hold.tcl) \
+                   $(TOP_COMMON)/vt_swap.tcl
+TOP_ECO_INPUTS   = $(TOP_WORK)/route.sum $(TOP_COMMON)/eco_extract.tcl $(TOP_COMMON)/eco.tcl
 TOP_FINAL_INPUTS = $(TOP_WORK)/eco.sum $(TOP_FLOW)/layer_rc.tcl $(TOP_LANE_GDS)
 
 define top_sum
@@ -131,7 +132,7 @@ $(TOP_WORK)/route.sum: $(TOP_WORK)/cts.sum top-force top-config
 	$(call top_sum,$@,$(TOP_ROUTE_INPUTS))
 
 $(TOP_WORK)/eco.sum: $(TOP_WORK)/route.sum top-force
-	$(call top_sum,$@,$(TOP_ECO_INPUTS),$(TOP_ECO_ARGS) $(TOP_ECO_CLOCK_ARGS))
+	$(call top_sum,$@,$(TOP_ECO_INPUTS),$(TOP_ECO_ARGS))
 
 $(TOP_WORK)/final.sum: $(TOP_WORK)/eco.sum top-force
 	@test -s $(TOP_LANE_GDS) || { echo "bas_top.mk: no partition GDS at $(TOP_LANE_GDS)"; exit 1; }
@@ -178,31 +179,17 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/cts.done $(TOP_WORK)/route.sum
 # Vt swap ECO on the routed database, with sign-off's slew limit of
 # 320 ps. The route stage keeps its own
 # database (5_3_fillcell.odb), and the ECO result becomes 5_route.odb, which
-# the finish steps read. Hold paths within 20 ps count as missing, since
-# this timer read a Benes path 14 ps above sign-off's (run top-r1).
-TOP_ECO_ARGS = ECO_SETUP_KEEP=50 ECO_HOLD_MARGIN=20 ECO_HOLD_KEEP=20 ECO_MAX_SLEW=320
-
-# Clock balance before that, by Vt swaps of the top's clock cells
-# (flow/bas_top/eco_clock.tcl): every sink within the specification's
-# 100 ps less 12, the top's own sinks within the plan's 40 ps less 4 where
-# a swap can reach, and registers on port paths within sign-off's 50 ps of
-# the mean less 8. A swap is counted as 12 ps, more than any measured on
-# run top-r5 (6.6 to 11.7 ps). Setup is kept at 15 ps by faster data cells
-# after each round, and a round that takes setup under 5 ps or hold under
-# 3 ps is undone.
-TOP_ECO_CLOCK_ARGS = ECO_CLOCK_EVERY_PS=100 ECO_CLOCK_EVERY_MARGIN=12 ECO_CLOCK_TOP_PS=40 ECO_CLOCK_TOP_MARGIN=4 \
-                     ECO_CLOCK_PORT_PS=50 ECO_CLOCK_PORT_MARGIN=8 ECO_CLOCK_STEP=12 ECO_CLOCK_SETUP_MARGIN=15 \
-                     ECO_CLOCK_SETUP_FLOOR=5 ECO_CLOCK_HOLD_FLOOR=3 ECO_HOLD_KEEP=20
+# the finish steps read. Hold paths within 15 ps count as missing: this
+# timer read hold within 0.7 ps of sign-off at FF on run top-r5 and up to
+# 12.0 ps better at SS, and a Benes path 14 ps better in run top-r1.
+TOP_ECO_ARGS = ECO_SETUP_KEEP=50 ECO_HOLD_MARGIN=15 ECO_HOLD_KEEP=20 ECO_MAX_SLEW=320
 
 $(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
-	rm -f $(TOP_RESULT)/5_4_clock.odb $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/eco.spef
+	rm -f $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/eco.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_SPEF=$(TOP_RESULT)/eco.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock \
-	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_SPEF=$(TOP_RESULT)/eco.spef ECO_OUT=$(TOP_RESULT)/5_4_clock.odb \
-	  $(TOP_ECO_CLOCK_ARGS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_ODB=$(TOP_RESULT)/5_4_clock.odb ECO_SPEF=$(TOP_RESULT)/eco.spef ECO_OUT=$(TOP_RESULT)/5_4_eco.odb \
+	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_SPEF=$(TOP_RESULT)/eco.spef ECO_OUT=$(TOP_RESULT)/5_4_eco.odb \
 	  $(TOP_ECO_ARGS)
 	cp $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/5_route.odb
 	touch $@

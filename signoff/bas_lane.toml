@@ -120,3 +120,10 @@ built     = "build/handoff/bas_lane/bas_lane.lef"
 [[rebuilt]]
 committed = "views/bas_lane/bas_lane_*.lib"
 built     = "build/handoff/bas_lane/bas_lane_*.lib"
+
+# Power aim of release 1.1: the regfile clocks are gated by their enables,
+# and the partition's figure at TT on the workload is held to 10.0 mW
+# (16.86 mW in release 1.0, 7.43 mW expected; specification, section 8)
+[[goal]]
+figure = "power_mw"
+max    = 10.0

@@ -383,3 +383,16 @@ built     = "build/handoff/bas_top/bas_top.lef"
 [[rebuilt]]
 committed = "views/bas_top/bas_top_*.lib"
 built     = "build/handoff/bas_top/bas_top_*.lib"
+
+# Power aim of release 1.1: every SRAM clock is gated by its enable, and
+# the tile's figure at TT on the workload is held to 135 mW, 30% below
+# release 1.0's 193.0 mW (103.7 mW expected; specification, section 8)
+[[goal]]
+figure = "power_mw"
+max    = 135.0
+
+# Cell area aim of release 1.1: below release 1.0's 4,151.2 um2, through
+# fewer hold cells at the top
+[[goal]]
+figure = "cell_area_um2"
+max    = 4151.2

@@ -18,9 +18,10 @@ export DESIGN_NICKNAME = bas_top
 # partition is final, flow/bas_top/lane_views.tcl writes them from its
 # placed database; the final ones are build/bas_lane/views.
 TOP_LANE_VIEWS       ?= $(PROJECT_ROOT)/build/bas_top/lane_views
-export TOP_LANE_LEF  ?= $(TOP_LANE_VIEWS)/bas_lane.lef
-export TOP_LANE_SLOW ?= $(TOP_LANE_VIEWS)/bas_lane_slow.lib
-export TOP_LANE_FAST ?= $(TOP_LANE_VIEWS)/bas_lane_fast.lib
+export TOP_LANE_LEF     ?= $(TOP_LANE_VIEWS)/bas_lane.lef
+export TOP_LANE_SLOW    ?= $(TOP_LANE_VIEWS)/bas_lane_slow.lib
+export TOP_LANE_TYPICAL ?= $(TOP_LANE_VIEWS)/bas_lane_typical.lib
+export TOP_LANE_FAST    ?= $(TOP_LANE_VIEWS)/bas_lane_fast.lib
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -59,10 +60,14 @@ SRAM_LIBS              = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TOP_LANE_SLOW)
 
-# The SRAMs have only a typical view, so both corners carry it
-export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_LANE_SLOW)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_LANE_FAST)
+# Repair times every corner that sign-off checks hold at: global route read
+# TT hold up to 52.9 ps better than sign-off in run top-r5, with no typical
+# corner to repair it. The SRAMs have only a typical view, so every corner
+# carries it.
+export CORNERS            = slow typical fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_LANE_SLOW)
+export TYPICAL_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_LANE_TYPICAL)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_LANE_FAST)
 
 # ------------------------------------------------------------------
 # Floorplan
@@ -143,17 +148,31 @@ export TOP_LEAF_SPAN     = 60
 export TOP_LEAF_PULL     = 10
 export TOP_TRUNK_SEGMENT = 70
 
-# Hold is repaired to 40 ps and setup to 20 ps before routing. At 15 ps of
-# hold, four Benes paths ended at -3.7 ps at FF in sign-off (run top-r1);
-# at 30 ps, scan_in[6] into u_lane3 ended at -5.3 ps at SS, and with no
-# setup margin tx_ready into u_tx_port/count_q[1] lost 27.7 ps from global
-# route to -13.8 ps (run top-r3).
-export HOLD_SLACK_MARGIN      = 40
-export SETUP_SLACK_MARGIN     = 20
+# Subtree balance of the top's own sinks after the tree (cts_post.tcl):
+# window in ps with placement wires, LVT delay buffer and its delay at SS
+# driving one clock buffer, rounds at most
+export TOP_BALANCE_WINDOW = 24
+export TOP_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
+export TOP_BALANCE_STEP   = 20
+export TOP_BALANCE_ROUNDS = 12
 
-# Hold margin of the tx_ready paths, and the setup slack it must leave
-export TOP_TX_HOLD_MARGIN     = 15
-export TOP_TX_SETUP_KEEP      = 50
+# Repair margins before routing, from the flow's timer against sign-off's
+# on the databases of run top-r5 (specification, section 3.6). At global
+# route the flow read FF hold within 18.6 ps of sign-off on 95% of the
+# endpoints under 50 ps, and at most 44.5 ps better on the long port paths
+# into the partitions; it read setup up to 37.0 ps better on the tx_ready
+# paths. Hold is therefore repaired to 20 ps, and to 50 ps on paths into
+# the partitions, which get 30 ps more hold uncertainty at their clock pins
+# while the tree and global route repair; setup is repaired to 40 ps.
+export HOLD_SLACK_MARGIN        = 20
+export SETUP_SLACK_MARGIN       = 40
+export TOP_PARTITION_HOLD_EXTRA = 30
+
+# Hold margin of the tx_ready paths, and the setup slack it must leave. The
+# flow read their hold 9.4 to 23.4 ps worse than sign-off at FF, and their
+# setup at the tree up to 92 ps better.
+export TOP_TX_HOLD_MARGIN     = 0
+export TOP_TX_SETUP_KEEP      = 100
 
 # Partition tree latency where its view has no clock tree path (a view
 # from the placed partition): the plan's share for the partition
@@ -167,9 +186,14 @@ export VT_SWAP_KEEP  = 20
 # Routing and finish
 # ------------------------------------------------------------------
 
-# Global route repairs with estimated wires, and its SLVT picks with slack
-# are swapped back before the guides are used
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/vt_swap.tcl
+# Paths into the partitions get their hold margin while global route
+# repairs (grt_pre.tcl). Afterwards that margin is taken off, and the SLVT
+# picks with slack are swapped back before the guides are used. Clock nets
+# keep the platform's M4 to M7: held to M4 and M5, the frame-bank write
+# tree, whose gate sits between two SRAMs that block M4, came out 75 ps
+# later than the rest at global route (run top-r6a).
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
 
 # The partition's GDS is merged as the block's. The SRAM and regfile
 # abstracts have no layout.

@@ -4,6 +4,8 @@
 
 # ORFS sources this file inside a procedure
 global block db dbu trunk_master trunk_y trunk_segment trunk_repeaters
+global subtree_min subtree_max subtree_children sink_children
+global balance_master balance_delays
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -423,9 +425,247 @@ foreach entry $::macro_clock_pins {
   utl::info FLW 753 "$inst_name/$pin_name on $name, a twin of [$leaf_inst getName]"
 }
 
+# A gated SRAM keeps its clock gate, which takes the twin's place: fed
+# from the input of the leaf buffer nearest to the SRAM's pin and placed
+# at the pin.
+set gate_count 0
+foreach entry $::macro_gates {
+  lassign $entry gate_name clock_pin net_name inst_name pin_name
+  set gate   [$block findInst $gate_name]
+  set iterm  [[$block findInst $inst_name] findITerm $pin_name]
+  set root   [expr {$net_name eq "core_clk" ? $root_net : [$block findNet $net_name]}]
+  lassign [$iterm getAvgXY] found x y
+  set nearest  ""
+  set distance 0
+  foreach net [clock_leaf_nets $root] {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [$driver getAvgXY] found dx dy
+      set length [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$nearest eq "" || $length < $distance} {
+        set nearest  $driver
+        set distance $length
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts_post.tcl: no leaf of [$root getName] for $gate_name"
+  }
+  set parent [[[$nearest getInst] findITerm A] getNet]
+  if {$parent eq "NULL"} {
+    error "cts_post.tcl: leaf driver [[$nearest getInst] getName] has no input net"
+  }
+  set gate_master [$gate getMaster]
+  lassign [microns_xy $iterm] px py
+  set core [$block getCoreArea]
+  set left   [expr {max([$core xMin], min([$core xMax] - [$gate_master getWidth], round($px * $dbu) - [$gate_master getWidth] / 2))}]
+  set bottom [expr {max([$core yMin], min([$core yMax] - [$gate_master getHeight], round($py * $dbu) - [$gate_master getHeight] / 2))}]
+  $gate setLocation $left $bottom
+  $gate setPlacementStatus PLACED
+  [$gate findITerm $clock_pin] connect $parent
+  incr gate_count
+  utl::info FLW 759 "$inst_name/$pin_name on its clock gate $gate_name, beside [[$nearest getInst] getName]"
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Subtree balance of the top's own sinks
+# ------------------------------------------------------------------
+
+# The tree builder makes the ungated register tree and each gated tree
+# apart and matches them only on their means: run top-r5 came out of the
+# tree with the top's sinks 119.7 ps apart by this estimate, 98 ps of it
+# inside the ungated tree. Each subtree is matched here on its earliest
+# and latest sinks instead, against a window that ends at the latest sink
+# and is TOP_BALANCE_WINDOW ps wide. Going down from the root, a subtree
+# that fits the window's width but starts early gets LVT delay buffers at
+# its input, as many as bring it nearest the window's centre at
+# TOP_BALANCE_STEP ps a buffer. One wider than the window, or one that a
+# whole buffer would take past its end, is split into its own subtrees.
+# Delay is only added, so the latest sink stays where the tree builder put
+# it. The partition pins are balanced apart, on the means, below.
+set balance_master [$db findMaster $::env(TOP_BALANCE_BUFFER)]
+set balance_window $::env(TOP_BALANCE_WINDOW)
+set balance_step   $::env(TOP_BALANCE_STEP)
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc clock_output {inst} {
+  foreach name {Y GCLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Earliest and latest sink below each clock cell, and the cells on each net
+proc subtree_ranges {root_net} {
+  global subtree_min subtree_max subtree_children sink_children
+  array unset subtree_min
+  array unset subtree_max
+  array unset subtree_children
+  array unset sink_children
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "is_clock==1"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "bas_lane"} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend sink_children([$net getName]) [list $iterm $arrival]
+    }
+    while {$net ne "NULL" && [$net getName] ne [$root_net getName]} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set name [$driver getName]
+      if {![info exists subtree_min($name)]} {
+        set subtree_min($name) $arrival
+        set subtree_max($name) $arrival
+        set input [clock_input $driver]
+        set parent [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        if {$parent ne "NULL"} {
+          lappend subtree_children([$parent getName]) $name
+        }
+      } else {
+        set subtree_min($name) [expr {min($subtree_min($name), $arrival)}]
+        set subtree_max($name) [expr {max($subtree_max($name), $arrival)}]
+      }
+      set input [clock_input $driver]
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+  }
+  return $arrivals
+}
+
+# One delay buffer in front of a clock input; its own input is returned
+set balance_delays 0
+proc balance_delay {input} {
+  global balance_master balance_delays
+  set delay [clock_buffer $balance_master clkbalance_$balance_delays {*}[microns_xy $input]]
+  set net [$input getNet]
+  set output [clock_net clkbalance_${balance_delays}_out]
+  $input disconnect
+  $input connect $output
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $output
+  incr balance_delays
+  return [$delay findITerm A]
+}
+
+for {set round 0} {$round < $::env(TOP_BALANCE_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [subtree_ranges $root_net]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest   [tcl::mathfunc::max {*}$arrivals]
+  if {$round == 0} {
+    set high $latest
+    set low  [expr {$high - $balance_window}]
+  }
+  set outside 0
+  foreach arrival $arrivals {
+    if {$arrival < $low} {
+      incr outside
+    }
+  }
+  utl::info FLW 761 [format "subtree balance %d: top sinks %.1f to %.1f ps (%.1f apart), window %.1f to %.1f ps, %d sinks early" \
+    $round $earliest $latest [expr {$latest - $earliest}] $low $high $outside]
+  if {!$outside} {
+    break
+  }
+
+  set actions 0
+  set pending [list [$root_net getName]]
+  while {[llength $pending]} {
+    set net_name [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+
+    # A sink on a net that also feeds clock cells is a subtree of its own
+    if {[info exists sink_children($net_name)] && [info exists subtree_children($net_name)]} {
+      foreach entry $sink_children($net_name) {
+        lassign $entry input arrival
+        set count [expr {int(round((($low + $high) / 2.0 - $arrival) / $balance_step))}]
+        while {$count > 0 && $count * $balance_step > $high - $arrival + $balance_step / 2.0} {
+          incr count -1
+        }
+        if {$arrival >= $low || $count <= 0} {
+          continue
+        }
+        for {set index 0} {$index < $count} {incr index} {
+          set input [balance_delay $input]
+        }
+        incr actions
+      }
+    }
+    if {![info exists subtree_children($net_name)]} {
+      continue
+    }
+    foreach name $subtree_children($net_name) {
+      set first $subtree_min($name)
+      set last  $subtree_max($name)
+      if {$first >= $low} {
+        continue
+      }
+      # Buffers to the window's centre, none past its end. A subtree wider
+      # than the window, or one that a whole buffer would take past its
+      # end, is split into its own subtrees.
+      set inst     [$block findInst $name]
+      set shortest [expr {$low - $first}]
+      set longest  [expr {$high - $last}]
+      set count [expr {int(round(($shortest + $longest) / 2.0 / $balance_step))}]
+      while {$count > 0 && $count * $balance_step > $longest + $balance_step / 2.0} {
+        incr count -1
+      }
+      if {$last - $first > $balance_window || $count == 0} {
+        set output [clock_output $inst]
+        set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+        if {$net ne "NULL" && [info exists subtree_children([$net getName])]} {
+          lappend pending [$net getName]
+        }
+        continue
+      }
+      set input [clock_input $inst]
+      for {set index 0} {$index < $count} {incr index} {
+        set input [balance_delay $input]
+      }
+      incr actions
+    }
+  }
+  if {!$actions} {
+    break
+  }
+}
+set early {}
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "is_clock==1"] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "bas_lane" && [get_property $pin arrival_max_rise] < $low} {
+    lappend early [format "%s %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+}
+utl::info FLW 762 "subtree balance: $balance_delays delay buffers, [llength $early] sinks early: [lrange $early 0 5]"
 
 # ------------------------------------------------------------------
 # Top sinks against partition sinks
@@ -521,14 +761,19 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 estimate_parasitics -placement
 
 # Hold on the tx_ready paths is repaired apart, to TOP_TX_HOLD_MARGIN and
-# only while setup keeps TOP_TX_SETUP_KEEP. At the common 30 ps margin,
+# only while setup keeps TOP_TX_SETUP_KEEP. At a common 30 ps margin,
 # hold buffers took this port's whole setup slack before routing, and it
 # ended at -70.3 ps (run top-r2). The false path lives only in this pass.
+# Paths into the partitions carry their larger hold margin in both passes
+# (partition_hold.tcl).
+source $::env(TOP_FLOW)/partition_hold.tcl
+partition_hold_margin $::env(TOP_PARTITION_HOLD_EXTRA)
 set tx_ready_port [get_ports tx_ready]
 set_false_path -hold -from $tx_ready_port
 repair_timing_helper
 unset_path_exceptions -hold -from $tx_ready_port
 repair_timing -hold -hold_margin $::env(TOP_TX_HOLD_MARGIN) -setup_margin $::env(TOP_TX_SETUP_KEEP) -verbose
+partition_hold_margin 0
 source $::env(FLOW_COMMON)/vt_swap.tcl
 detailed_placement
 check_placement -verbose

@@ -38,7 +38,8 @@ proc clock_pin_arrival {iterm} {
 }
 
 # Each macro gets a clock buffer of its own beside its clock pins, so the
-# pins see a short wire with a sharp edge. The buffer is tried on every net
+# pins see a short wire with a sharp edge; a macro behind clock gates gets
+# its gates there instead. The buffer is tried on every net
 # of the register tree. It is kept on the net that clocks the macro
 # earliest while the spread of all sinks on the tree stays within
 # CTS_MACRO_SKEW ps (40 unless set), since the macro's 50 ps input hold gains whatever
@@ -60,11 +61,44 @@ foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name root
   dict lappend pins_of [list $inst_name $root] $pin_name
 }
+# Each entry: the cell that feeds the macro's clock pins, its clock input,
+# the pins and the clock root. A held-off pin gets a new buffer; a gated
+# pin keeps its clock gate, which is moved beside the pins it clocks and
+# tried on the tree nets in the same way.
+set feeds {}
 set index 0
 dict for {key pin_names} $pins_of {
   lassign $key inst_name root
   set inst   [$block findInst $inst_name]
+  set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
+  set net    [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
   set iterms [lmap pin_name $pin_names {$inst findITerm $pin_name}]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  lappend feeds [list $buffer A $iterms $root "clkbuf_macro_$index"]
+  incr index
+}
+foreach entry $::macro_gates {
+  lassign $entry gate_name clock_pin root
+  set gate   [$block findInst $gate_name]
+  set iterms {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend iterms $iterm
+    }
+  }
+  if {![llength $iterms]} {
+    error "cts_post.tcl: clock gate $gate_name clocks no macro"
+  }
+  lappend feeds [list $gate $clock_pin $iterms $root $gate_name]
+}
+
+foreach feed $feeds {
+  lassign $feed buffer input_name iterms root feed_name
+  set input [$buffer findITerm $input_name]
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -74,17 +108,11 @@ dict for {key pin_names} $pins_of {
   }
   set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
   set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-
-  set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
-  set net    [odb::dbNet_create $block "clknet_macro_$index"]
-  $net setSigType CLOCK
-  $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}] \
-    [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+  set feed_master [$buffer getMaster]
+  $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [$feed_master getWidth], $x))}] \
+    [expr {max([$core yMin], min([$core yMax] - [$feed_master getHeight], $y))}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
+  set pin_names [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 
   # Flop clock pins of that clock, gated ones too, and the macros on the tree
   set tree  [clock_tree_nets $block $root]
@@ -102,7 +130,7 @@ dict for {key pin_names} $pins_of {
   set fallback ""
   foreach item $tree {
     set tree_net [lindex $item 0]
-    [$buffer findITerm A] connect $tree_net
+    $input connect $tree_net
     estimate_parasitics -placement
     set macro   [tcl::mathfunc::max {*}[lmap iterm $iterms {clock_pin_arrival $iterm}]]
     set times   [concat [lmap pin $sinks {get_property $pin arrival_max_rise}] \
@@ -115,16 +143,15 @@ dict for {key pin_names} $pins_of {
     if {$fallback eq "" || $spread < [lindex $fallback 2]} {
       set fallback $trial
     }
-    [$buffer findITerm A] disconnect
+    $input disconnect
   }
   if {$best eq ""} {
     set best $fallback
   }
   lassign $best best_net arrival spread
-  [$buffer findITerm A] connect $best_net
-  utl::info FLW 722 [format "%s %s on clkbuf_macro_%d from %s, %.1f ps, tree spread %.1f ps" \
-    $inst_name [join $pin_names {, }] $index [$best_net getName] $arrival $spread]
-  incr index
+  $input connect $best_net
+  utl::info FLW 722 [format "%s on %s from %s, %.1f ps, tree spread %.1f ps" \
+    [join $pin_names {, }] $feed_name [$best_net getName] $arrival $spread]
 }
 global_connect
 

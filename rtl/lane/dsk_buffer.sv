@@ -312,7 +312,8 @@ module dsk_buffer
     .wr_data (entry[127:0]),
     .rd_en   (dsk_rd_en),
     .rd_addr (rd_addr_q),
-    .rd_data (sram_rd_data)
+    .rd_data (sram_rd_data),
+    .scan_en (scan_en)
   );
 
   always_ff @(posedge clk) begin

@@ -8,11 +8,24 @@ module bas_sram_bank (
   input  logic         write,
   input  logic [7:0]   addr,
   input  logic [127:0] wr_data,
-  output logic [127:0] rd_data
+  output logic [127:0] rd_data,
+  input  logic         scan_en
 );
 
+  // The SRAM's clock is gated by its chip enable: its clock pin's internal
+  // power is taken at every edge, and the SRAM is idle in most cycles.
+  // ce_in stays driven as well. Scan shift opens the gate.
+  logic gated_clk;
+
+  bas_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),

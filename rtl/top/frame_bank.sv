@@ -283,7 +283,8 @@ module frame_bank
     .write   (write_bank_q[0]),
     .addr    (bank_a_addr),
     .wr_data (write_data_q[127:0]),
-    .rd_data (bank_a_data[127:0])
+    .rd_data (bank_a_data[127:0]),
+    .scan_en (scan_en)
   );
 
   bas_sram_bank u_bank_a_high (
@@ -292,7 +293,8 @@ module frame_bank
     .write   (write_bank_q[0]),
     .addr    (bank_a_addr),
     .wr_data (write_data_q[255:128]),
-    .rd_data (bank_a_data[255:128])
+    .rd_data (bank_a_data[255:128]),
+    .scan_en (scan_en)
   );
 
   bas_sram_bank u_bank_b_low (
@@ -301,7 +303,8 @@ module frame_bank
     .write   (write_bank_q[1]),
     .addr    (bank_b_addr),
     .wr_data (write_data_q[127:0]),
-    .rd_data (bank_b_data[127:0])
+    .rd_data (bank_b_data[127:0]),
+    .scan_en (scan_en)
   );
 
   bas_sram_bank u_bank_b_high (
@@ -310,7 +313,8 @@ module frame_bank
     .write   (write_bank_q[1]),
     .addr    (bank_b_addr),
     .wr_data (write_data_q[255:128]),
-    .rd_data (bank_b_data[255:128])
+    .rd_data (bank_b_data[255:128]),
+    .scan_en (scan_en)
   );
 
   // A frame with a failed verdict is unloaded as zeros

@@ -52,7 +52,8 @@ module map_store
     .write   (map_write),
     .addr    (map_addr),
     .wr_data (staging[255:0]),
-    .rd_data (low_data)
+    .rd_data (low_data),
+    .scan_en (scan_en)
   );
 
   logic         low_clk;
@@ -84,7 +85,8 @@ module map_store
     .write   (map_write),
     .addr    (map_addr),
     .wr_data (staging[511:256]),
-    .rd_data (high_data)
+    .rd_data (high_data),
+    .scan_en (scan_en)
   );
 
   logic         high_clk;
