@@ -8,10 +8,13 @@ Ravellin-BAS design review
 
 The plan was reviewed against the requirements before design work began
 (DR rows), and the interface specification was reviewed in the same way
-(R2 rows). Each row gives a fault shown by a concrete case, its severity, the
+(R2 rows). For release 1.1 the top's clock tree (CR rows) and the SRAM
+clock gates (PG rows) were reviewed by one reviewer given only the
+requirements and the tile specification. Each row gives a fault shown by a concrete case, its severity, the
 fix or the reason for none, and the test or run that covers it. Section
-numbers refer to the Ravellin-BAS interface specification, and a test or run
-marked planned does not exist yet.
+numbers refer to the Ravellin-BAS interface specification in DR and R2 rows
+and to the tile specification in CR and PG rows, and a test or run marked
+planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +249,108 @@ marked planned does not exist yet.
      - 4.10 states that scan_mode may change only while no reset is
        asserted and no lane is flushing.
      - test=reset_core waits for the flush to end before it sets scan_mode
+   * - CR-1
+     - A subtree 23 ps wide whose latest sink is 19 ps early cannot take a
+       20 ps delay buffer without passing the window's end, so it would stay
+       42 ps wide and miss the plan's 40 ps before routing.
+     - Serious
+     - A subtree that a whole buffer would take past the window's end is
+       split into its own subtrees, down to single sinks (3.5).
+     - CTS log lines FLW-0761 and FLW-0762 of runs top-r6b and top-r6, and
+       the routed clock report at SS, TT and FF
+   * - CR-2
+     - With 7.9 ps of estimate error per leaf and about 290 leaves, the
+       16 ps between the 24 ps window and the plan's 40 ps covers only
+       1.4 standard deviations, and the routed spread can reach about 64 ps.
+     - Serious
+     - No change in release 1.1. The routed spread is measured, and the
+       plan's 40 ps stays pending where it is missed.
+     - Routed clock report of run top-r6 (flow/bas_top/report_clocks.tcl)
+   * - CR-3
+     - The balance works at SS only. If each delay buffer is d ps short at
+       FF, FF skew grows by about 5d ps where five are stacked.
+     - Serious
+     - Delay buffers are LVT like the rest of the tree, so they scale with
+       it. No FF step in release 1.1.
+     - Routed clock report of run top-r6 at FF
+   * - CR-4
+     - It is not stated whether the partition pins are sinks of the
+       balance. As sinks they would look 200 ps early and take ten delay
+       buffers; left out, the 40, 20 and 40 ps split holds only by chance.
+     - Serious
+     - The pins are not sinks of the subtree balance. The trunk and the
+       register tree are matched afterwards on their means, with the
+       partition's own tree from its view (3.5).
+     - Every-sink skew and insertion of the flat clock report
+       (runs/top-r6-clocks.txt) at SS, TT and FF
+   * - CR-5
+     - An SRAM clock gate fed from the nearest leaf could take a gated leaf,
+       so that a closed register gate would stop the SRAM.
+     - Serious
+     - The leaf search walks only clock buffers below the ungated root and
+       never passes a clock gate (3.5).
+     - Sign-off's equivalence and gate-level simulation of the final
+       netlist, run top-r6
+   * - CR-6
+     - The SRAM pin's arrival becomes another leaf's input latency plus the
+       gate's delay, which may break SRAM input hold at FF or the gate's
+       enable timing.
+     - Moderate
+     - The SRAM gates are placed before the balance, and the SRAM pins are
+       among its sinks. Gate enables are timed as clock-gating checks.
+     - Sign-off slack of run top-r6 (hold at the SRAM inputs, clock-gating
+       checks)
+   * - CR-7
+     - Clock nets held to M4 and M5 were untried, and M4 and M5 carry the
+       crowded channels.
+     - Moderate
+     - Tried at global route (run top-r6a): the frame-bank write tree came
+       out 75 ps late, so the rule was dropped (3.5).
+     - Run top-r6a global route
+   * - CR-8
+     - The skew measure is not named: 121.5 ps and 54.0 ps for run top-r5
+       are different figures.
+     - Minor
+     - The measure is the top sinks row of the top clock report, over every
+       register, clock gate and SRAM clock pin of the top, without derates.
+       121.5 ps is before the clock ECO of release 1.0, 54.0 ps after it.
+     - runs/top-r6-clocks.txt
+   * - PG-1
+     - The power figures use the workload's enable duties (16.8% and 8.1%
+       in the partition), which are below the sustained rate of one word in
+       five cycles; at the sustained rate the tile would take about 119 mW.
+     - Moderate
+     - Sign-off judges power on the workload's activity, and the expected
+       figures are taken on it (8). The sustained-rate figure also meets
+       the 135 mW aim.
+     - Power check of runs lane-r4 and top-r6 against the expected figures
+   * - PG-2
+     - The macro figures for IR analysis (68.0 mW) are added to the kit
+       Liberty power of the same macros, which looks counted twice.
+     - Moderate
+     - This is how sign-off's power check treats the locked macro figures.
+       The breakdown lists both parts apart (8).
+     - Power breakdown in the run record of run top-r6
+   * - PG-3
+     - The partition's four regfile gates have no stated balance, and the
+       dsk_rd_en path now ends at a gate enable clocked ahead of rclk.
+     - Moderate
+     - Each partition gate is tried on every net of the register tree, as
+       the regfile buffers were, and kept on the earliest that leaves the
+       tree within 36 ps. Gate enables are clock-gating checks.
+     - Sign-off slack of run lane-r4 (+15.1 ps setup, +10.3 ps hold)
+   * - PG-4
+     - With separate wclk and rclk gates, a read and a write of one address
+       in one cycle return data that depends on the corner. This happens
+       only after the buffer overflows past 64 words.
+     - Minor
+     - None. The frame is already marked overflowed and dropped. No test
+       drives this case, since the bench is held as released.
+     - Not covered
+   * - PG-5
+     - Section 4.6 named commit beaf800 as the last RTL change, although
+       release 1.1 changes the RTL.
+     - Minor
+     - Section 4.6 names the release 1.1 change and its reason. Release 1.1
+       is rebuilt from synthesis, not made as an ECO, as its issue asks.
+     - make signoff from an empty build folder (release 1.1)

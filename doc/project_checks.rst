@@ -241,22 +241,21 @@ It now makes the folder first.
 5 Misses on the current data
 ============================
 
-These are results of the checks on the final databases of runs lane-r3
-and top-r5, run as steps of ``make signoff`` at commit 5cb3f39, not faults
-in them. Every other check of section 2 passed on those databases:
-four-state on the RTL and on both netlists, scan shift through both
-partition chains and all 20 chains of the top, rtl-cosim-lane,
-targets-lane (52.1%, SLVT 1.0%), targets-top (SLVT 1.1%), the partition's
-clock and Gray reports, flat timing in both modes with the eight PHY
-instances, and the routed clock and Gray reports of both levels.
+These are results of the checks on the final databases of runs lane-r4
+and top-r6 (release 1.1), run as steps of ``make signoff``, not faults in
+them. Every other check of section 2 passed on those databases: @PASSED@
 
 ===============================  ==============================================
 Check                            Miss
 ===============================  ==============================================
-top-clock-report                 skew over the top's own core_clk sinks 54.0 ps
-                                 at SS, 53.9 ps at TT and 66.0 ps at FF,
-                                 against the plan's 40 ps; every sink is
-                                 within the specification's 100 ps
+top-clock-report                 skew over the top's own core_clk sinks 63.8 ps
+                                 at SS, 53.9 ps at TT and 51.9 ps at FF,
+                                 against the plan's 40 ps, and the partition
+                                 pins 22.1 ps apart at SS against the plan's
+                                 20 ps; every sink is within the
+                                 specification's 100 ps
+lane-clock-report                core_clk insertion inside the partition
+                                 207.9 ps at SS against the plan's 200 ps
 ===============================  ==============================================
 
 6 Not covered

@@ -506,7 +506,8 @@ ended at 60.1%; the RTL did not change with it. From here on, a change to
 the RTL needs a reason from a report, a review finding or a failing test,
 and the commit that makes it names that reason.
 
-Release 1.1 reopened the RTL once for the SRAM clock gates of section 6.
+Release 1.1 reopened the RTL once, at commit 8de6896, for the SRAM clock
+gates of section 6.
 Sign-off's power check of release 1.0 put 86.2 mW of the tile's 193.0 mW
 in the clock pins of the sixteen deskew regfiles, which were clocked every
 core cycle while the buffer writes and reads about one cycle in five. The
@@ -627,14 +628,14 @@ gave it, as named in the run table.
 =================================  =============  ==============  =======================================
 Figure                             Limit          Plan            Measured (run)
 =================================  =============  ==============  =======================================
-Partition utilization              52%            52.2%           52.1% routed (lane-r3); 60.1% on the earlier outline (lane-r2)
-Die outline                        2.5:1          592 x 236.8 µm  544.428 x 217.890 µm (top-r5)
+Partition utilization              52%            52.2%           52.0% routed (lane-r4); 60.1% on the earlier outline (lane-r2)
+Die outline                        2.5:1          592 x 236.8 µm  544.428 x 217.890 µm (top-r6)
 Core clock insertion, any sink     590 ps         550 ps          507.9 ps at SS (top-r5, flat)
 Core clock skew                    100 ps         40 + 40 + 20    76.9 ps at SS (top-r5, flat)
-Core clock skew, top's own sinks   40 ps (plan)   40 ps           54.0 ps at SS, 66.0 ps at FF (top-r5), open
-Lane insertion, rx\_ registers     280 ps         280 ps          216.0 ps at SS (lane-r3)
-Lane insertion and skew            350 / 80 ps    350 / 80 ps     242.2 / 35.0 ps at SS (lane-r3)
-Gray bus delay and spread          800 / 250 ps   800 / 250 ps    94.9 / 9.9 ps at SS (lane-r3)
+Core clock skew, top's own sinks   40 ps (plan)   40 ps           63.8 ps at SS, 51.9 ps at FF (top-r6), open
+Lane insertion, rx\_ registers     280 ps         280 ps          216.7 ps at SS (lane-r4)
+Lane insertion and skew            350 / 80 ps    350 / 80 ps     227.2 / 20.8 ps at SS (lane-r4)
+Gray bus delay and spread          800 / 250 ps   800 / 250 ps    96.3 / 7.6 ps at SS (lane-r4)
 rx\_ hold margin at SS and FF      0 ps           25 ps           +103.2 ps SS, +176.7 ps FF (lane-r2)
 Deskew release                     one cycle      610 ps          +367 ps slack, placed (top-p1)
 Static IR drop, partition          0.5%           0.5%            0.42% VDD, 0.40% VSS (lane-r3)

@@ -151,3 +151,60 @@ A dash means the stage did not produce the figure.
      - 0 (router); sign-off drc passes
      - 4,151
      - top-r5.rst
+   * - correlation-r5
+     - 5cb3f39 (databases of lane-r3 and top-r5)
+     - both
+     - the flow's timer against sign-off's on every stage database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - correlation-r5.rst
+   * - lane-r4
+     - 8de6896, from synthesis in a clone with an empty build folder
+     - bas_lane
+     - gated regfile clocks; routed, ECO, GDS, views, full sign-off (all
+       checks pass but rebuilt before the views were committed)
+     - +15.1 / 0 (sign-off, SS)
+     - +10.3
+     - 0
+     - 0 (router); sign-off drc passes
+     - 2,167
+     - lane-r4.rst
+   * - top-r6a
+     - working checkout at 8de6896 less the clock layer change
+     - bas_top
+     - gated SRAM clocks, subtree balance, clock nets on M4 and M5;
+       stopped in detailed routing after global route put the frame-bank
+       write tree 75 ps late
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - top-r6.rst
+   * - top-r6b
+     - working checkout at 8de6896
+     - bas_top
+     - the tree and margins of release 1.1 judged at the tree and global
+       route, then routed to GDS; same DEF as top-r6
+     - as top-r6
+     - as top-r6
+     - 0
+     - as top-r6
+     - 3,959
+     - top-r6.rst
+   * - top-r6
+     - 8de6896, from synthesis in a clone with an empty build folder, on
+       lane-r4's views
+     - bas_top
+     - gated SRAM clocks, LVT-only tree with subtree balance, derived
+       margins; routed, ECO, GDS, views, full sign-off (all checks pass but
+       rebuilt before the views were committed)
+     - +29.2 / 0 (sign-off, SS)
+     - +6.2 (FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 3,959
+     - top-r6.rst

@@ -14,143 +14,124 @@ into aperture order with an 11-stage Benes network driven from two map
 SRAMs, holds each frame in a double frame bank of four SRAMs, and unloads it
 on the shot strobe to the plate-link transmitter. An APB4 port loads the map.
 
-<img src="runs/top-r5.png" alt="bas_top final GDS: eight partitions in a row along the south edge, six SRAMs along the north edge" width="600">
+<img src="runs/top-r6.png" alt="bas_top final GDS: eight partitions in a row along the south edge, six SRAMs along the north edge" width="600">
 
 *bas_top final GDS with the eight partitions merged and the M8 and M9 mesh
-hidden (run top-r5).*
+hidden (run top-r6).*
 
-**Both levels are signed off.** One `make signoff SIGNOFF_ARGS=--record`
-at commit 5cb3f39, in a clone laid beside the lock, gave `SIGNOFF PASS
-bas_lane` (29 checks, run lane-r3) and `SIGNOFF PASS bas_top` (30 checks,
-run top-r5) on one set of databases, with the top's views rebuilt on the
-partition's final ones. `signoff run --release` then gave `SIGNOFF PASS
-bas_top` with 31 checks and `SIGNOFF PASS bas_lane` with 30, record
-included. This is **release 1.0**. One item of the plan stays open, in
-`signoff/pending` and under Status below: the plan's 40 ps of core clock
-skew over the top's own sinks, at best 54.0 ps at SS. The specification's
-100 ps over every sink is met (76.9 ps at SS with the partitions flat).
-The RTL is frozen (specification, section 4.6).
+**Release 1.1** gates every SRAM clock by its enable, builds the top's core
+clock tree from LVT cells only, and repairs with margins derived from a
+recorded correlation of the flow's timer with sign-off's. One `make signoff
+SIGNOFF_ARGS=--record` at commit 8de6896, in a clone laid beside the lock
+with an empty build folder, built both levels from synthesis (runs lane-r4
+and top-r6). Every sign-off check passed at both levels except `rebuilt`,
+since the committed views were still release 1.0's; they were committed
+from that build. The tile takes 103.3 mW at TT on the
+workload, against 193.0 mW in release 1.0. Three plan figures for the core
+clock stay open in `signoff/pending` (Status below), so `make signoff`
+ends with an error status on the project's two clock reports.
+
+**Release 1.0** (commit c8c16cb, runs lane-r3 and top-r5) was signed off
+at both levels, with `signoff run --release` passing at both. It is built
+again from a clean checkout of commit c8c16cb with `make signoff`; in a
+clone beside the lock with an empty build folder that took 2 h 39 min on
+15 cores.
 
 ## Targets and results
 
-The table compares the specification's targets with the measured figure
-and names the run that measured it, as listed in the run table. Both
-levels were built from synthesis in one fresh clone laid beside the lock,
-with an empty build folder: the partition (run lane-r3) at commit fc95731,
-the top (run top-r5) on the synthesis made at commit fc95731, from the
-floorplan on at commit 4e167b3, with its ECO stage run again at commit
-b70915f. Both were signed off by the one `make signoff` at commit
-5cb3f39, which found every stage current and ran the hand-off, both
-sign-offs and the project's checks.
+The table compares the specification's targets with the measured figures
+of both releases. Release 1.1's figures come from runs lane-r4 and top-r6
+(commit 8de6896), release 1.0's from runs lane-r3 and top-r5 (commit
+5cb3f39), as listed in the run table.
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Release 1.0 | Release 1.1 | State (1.1) |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | partition +18.0 ps; top +28.5 ps | lane-r3, top-r5 | met |
-| Hold at SS, TT and FF | 0 ps | partition +7.4 ps; top +4.5 ps (FF) | lane-r3, top-r5 | met |
-| Data slew | 320 ps | met at both levels | lane-r3, top-r5 | met |
-| Clock slew at TT | 60 ps | met at both levels | lane-r3, top-r5 | met |
-| Registers on port paths, from the mean clock arrival | 50 ps | met at both levels | lane-r3, top-r5 | met |
-| Core clock insertion, every sink | 590 ps | 507.9 ps at SS, partitions flat | top-r5 | met |
-| Core clock skew, every sink | 100 ps | 76.9 ps at SS, 73.1 ps at TT, 75.9 ps at FF, partitions flat (`runs/top-r5-clocks.txt`) | top-r5 | met |
-| Top's own core clock sinks (plan) | 40 ps | 54.0 ps at SS, 53.9 ps at TT, 66.0 ps at FF | top-r5 | open, pending `bas_top_clocks` |
-| Partition core clock pins (plan) | 350 ps, 20 ps apart | 331.5 to 347.4 ps, 15.9 ps apart at SS | top-r5 | met |
-| Partition core clock share (plan) | 200 ps | 179.0 to 199.4 ps at SS | lane-r3 | met |
-| Lane clock insertion, skew | 350 ps, 80 ps | 242.2 ps, 35.0 ps at SS | lane-r3 | met |
-| rx\_ capture insertion | 280 ps | 216.0 ps at SS | lane-r3 | met |
-| Gray pointer bus delay, spread | 800 ps, 250 ps | 94.9 ps, 9.9 ps at SS | lane-r3 | met |
-| Lane-to-lane skew absorbed | 250 ns | 250 ns both ways, all frames delivered | bench `test=skew` | met (RTL and both netlists) |
-| Merge to frame-bank write | 9 cycles | 8 cycles by design | RTL | met |
-| Crossbar cycles per frame | 256 | 256 (`FIGURE frame_cycles`) | bench `test=throughput` | met |
-| Partition utilization | 52% ± 2 | 52.1% routed | lane-r3 | met |
-| Outline | 5,300 to 5,650 µm² partition; 115,000 to 122,500 µm² top | 5,454 µm²; 118,625 µm² | lane-r3, top-r5 | met |
-| SLVT share | 28% of cells | partition 1.0%, top 1.1% | lane-r3, top-r5 | met |
-| Static IR drop | 0.5% partition, 1.5% top | partition 0.42% VDD, 0.40% VSS; top 1.08% VDD, 1.37% VSS | lane-r3, top-r5 | met |
-| Power at TT, workload | none | partition 16.9 mW; top 193.0 mW | lane-r3, top-r5 | |
-| Line and branch coverage | 90% | partition 99.4% and 99.3% by its own bench; top passes | lane-r3, top-r5 | met |
-| Cells | 20,000 a partition, 16,000 top | 13,686 and 30,032 logic cells placed | lane-r3, top-r5 | planned size corrected in the specification |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | partition +18.0 ps; top +28.5 ps | partition +15.1 ps; top +29.2 ps | met |
+| Hold at SS, TT and FF | 0 ps | partition +7.4 ps; top +4.5 ps (FF) | partition +10.3 ps; top +6.2 ps (FF), +16.3 ps (TT), +21.4 ps (SS) | met |
+| Data slew, clock slew at TT, port registers from the mean arrival | 320 ps, 60 ps, 50 ps | met at both levels | met at both levels | met |
+| Core clock insertion, every sink | 590 ps | 507.9 ps at SS | 542.8 ps at SS (partition pin 334.9 ps and its tree 207.9 ps) | met |
+| Core clock skew, every sink | 100 ps | 76.9 ps SS, 73.1 ps TT, 75.9 ps FF | 74.1 ps SS, 69.7 ps TT | met |
+| Top's own core clock sinks (plan) | 40 ps | 54.0 ps SS, 53.9 ps TT, 66.0 ps FF (clock ECO with RVT and SLVT clock cells) | 63.8 ps SS, 53.9 ps TT, 51.9 ps FF (LVT only) | open, pending `bas_top_clocks` |
+| Partition core clock pins (plan) | 350 ps, 20 ps apart | 331.5 to 347.4 ps, 15.9 ps apart | 312.8 to 334.9 ps, 22.1 ps apart at SS (18.5 TT, 16.7 FF) | open, pending `bas_top_clocks` |
+| Partition core clock share (plan) | 200 ps | 179.0 to 199.4 ps at SS | 179.5 to 207.9 ps at SS | open, pending `bas_lane_clocks` |
+| Lane clock insertion, skew | 350 ps, 80 ps | 242.2 ps, 35.0 ps at SS | 227.2 ps, 20.8 ps at SS | met |
+| rx\_ capture insertion | 280 ps | 216.0 ps at SS | 216.7 ps at SS | met |
+| Gray pointer bus delay, spread | 800 ps, 250 ps | 94.9 ps, 9.9 ps at SS | 96.3 ps, 7.6 ps at SS | met |
+| Lane-to-lane skew absorbed | 250 ns | 250 ns both ways | unchanged (bench held) | met |
+| Crossbar cycles per frame | 256 | 256 (`FIGURE frame_cycles`) | 256 | met |
+| Partition utilization | 52% ± 2 | 52.1% | 52.0% | met |
+| Outline | 5,300 to 5,650 µm² partition; 115,000 to 122,500 µm² top | 5,454 µm²; 118,625 µm² | unchanged | met |
+| SLVT share | 28% of cells | partition 1.0%, top 1.1% | partition 0.8%, top 0.1% | met |
+| Static IR drop | 0.5% partition, 1.5% top | 0.42% / 0.40%; 1.08% / 1.37% | 0.16% / 0.15%; 0.72% / 0.63% | met |
+| Power at TT, workload (aim of release 1.1) | partition 10.0 mW, tile 135 mW | 16.86 mW; 193.0 mW | 7.40 mW; 103.3 mW (expected 7.43 and 103.7 mW) | met |
+| Top cell area (aim of release 1.1) | below 4,151.2 µm² | 4,151.2 µm² | 3,958.8 µm² | met |
+| Top hold cells (aim of release 1.1) | at most 3,351 | 6,703 | 4,247 | open, missed |
+| Clock cells of the top outside LVT | none (specification) | 141 of 696 | 0 of 948 | met |
 
-The whole tile holds 162,000 placed cells: eight partitions of 13,686
-logic cells and 967 taps each (run lane-r3) and a top of 30,032 logic
-cells and 14,744 taps (run top-r5). The specification's plan was about
-176,000; its size was corrected to the first full synthesis
-(specification, section 4.1), 116,746 cells, which grew to 139,520 logic
-cells through repair, the clock trees and hold buffers.
+Hold cells are counted by name in the final databases
+(`flow/common/hold_census.tcl`). Release 1.0's records gave 5,566 for the
+top, which was the tree database's count; the resizer's own closing
+message (677) counts only the buffers added after its last rollback.
 
 ## Status
 
-Closed in run top-r5: the top's data slew at FF (a fanout limit of 32
-loads for the placement repair split the BUFx10 net of 101 loads that
-missed in run top-r4), the DRC markers of the top's grid (84,172 unjudged
-markers against 275,539 with narrower M7 straps and 2 x 2 V7 cuts), and
-a clock miss that the rebuild brought: sign-off's clocks check failed on
-the first ECO's database with eight tx_data registers 52.6 ps from the
-mean, and the top's own sinks were 122.9 ps apart, which missed the
-specification's 100 ps over every sink too. A scripted ECO stage
-(`flow/bas_top/eco_clock.tcl`) now balances the core clock on the routed
-database by Vt swaps of the top's clock buffers and gates, which keep
-footprint and wires; the specification (section 4.5) says where the top's
-clock cells leave LVT. Earlier runs closed the partition's rtl item, the
-outline at 52%, the partition's clock share, the top's clock slew, the
-`tx_ready` slew, the partition-pin spread and the mutant survivors (record
-of each run in `runs/`).
+Closed in release 1.1: the SRAM clocks are gated (partition power
+16.86 to 7.40 mW, tile 193.0 to 103.3 mW, each within 0.5 mW of the
+figure expected from the workload's enable duties and the Liberty's
+1.345 pJ an edge; specification, section 8); the top's clock tree is LVT
+only, balanced by subtrees after the tree builder, and the clock ECO of
+release 1.0 is gone (section 3.5); the three timer differences that no
+record explained were traced (record `runs/correlation-r5.rst`) and every
+repair margin is derived from the correlation (section 3.6); the thin
++4.5 ps top hold on `scan_in[8]` became part of the 50 ps margin on paths
+into the partitions, and the top's worst hold is now +6.2 ps at FF on an
+APB input and a map-to-Benes path; the top's hold cells fell from 6,703
+to 4,247 and its cell area from 4,151.2 to 3,958.8 µm².
 
 Open, in `signoff/pending`:
 
-- The plan's 40 ps for the top's own core clock sinks: 54.0 ps at SS,
-  53.9 ps at TT and 66.0 ps at FF in run top-r5 (88.5, 75.2, 116.4 and
-  93.7 ps at SS in runs top-r4 to top-r1). Five runs and three different
-  fixes (leaf splitting and pulls, the trunk, the clock ECO) missed it.
-  What limits it: the tree builder makes the ungated register tree and
-  the gated trees apart and the balance step matches only their means,
-  and the ECO can move each clock cell one Vt step either way, which left
-  442 sinks outside its window. The specification's 100 ps over every
-  sink holds at every corner (76.9 ps at SS, 73.1 ps at TT, 75.9 ps at FF
-  with the partitions flat), and the partition pins meet
-  the plan's 20 ps.
+- `bas_top_clocks`: the plan's 40 ps over the top's own core clock sinks
+  (63.8 ps at SS, 53.9 ps at TT, 51.9 ps at FF in run top-r6) and 20 ps
+  between the partition pins (22.1 ps at SS). The subtree balance brought
+  the top's sinks from 120.8 ps to 27.6 ps apart on the placement wire
+  model, but the routed ungated tree came out 29.8 ps earlier on average
+  against that model while the gated trees came out 19.1 ps earlier to
+  4.4 ps later. Clock nets held to M4 and M5 to match the model put the
+  frame-bank write tree 75 ps late at global route (run top-r6a) and were
+  dropped. The global-route estimate tracks the routed tree within 3.8 ps
+  per subtree, so a second balance on it is the next attempt; it was not
+  made in this release. Release 1.0 reached 54.0 ps at SS only with RVT
+  and SLVT clock cells, which release 1.1 does not use.
+- `bas_lane_clocks`: the plan's 200 ps share for the partition's core
+  clock tree, 207.9 ps at SS since the four regfile clock gates joined the
+  register tree. Every sink still meets the specification's 590 ps.
 
-The project's own checks passed on the final databases, as steps of the
-same `make signoff`: four-state on the RTL and both netlists, scan shift
-through every chain of both levels, rtl-cosim-lane, the utilization and
-SLVT targets (52.1% and 1.0% in the partition, 1.1% at the top), the
-partition's clock and Gray reports, flat timing in both modes with eight
-instances of the PHY view driving the partitions' rx\_ inputs (core_clk
-+11.3 ps setup at SS and +14.4 ps hold at FF), and the routed clock and
-Gray reports with the partitions flat at every corner. The top's clock
-report fails only on the plan's 40 ps above, so `make signoff` ends with
-an error status for that line alone.
+Aims of release 1.1 that were missed without a pending row, since no
+check measures them: the top's hold cells (4,247 against at most 3,351;
+the scan chains took 4,601 of release 1.0's 6,703, all within 17 ps of the
+hold limit at FF), and `make signoff` ending with status 0 (the two clock
+reports above fail). The one `make signoff` from an empty build folder
+failed `rebuilt` as it had to, because views are committed from the build
+that makes them.
 
 Weaknesses that no check fails: the mutation runs pass with survivors that
-were argued equivalent, not proved: at the top's ports
-`since_start_next[4]` in `avail_latest` (wrong only in the cycle after an
-align, when `dsk_ctrl` never reads), the descrambler's `lock_q` reset value
-(read only with `block_valid`, which shares its reset) and the AM lock's
-`crc_load` (both versions load the same field whenever it is used), and at
-the partition `over_latest` (66 words never follow a valid start). The
-partition bench counts only in the mutation runs, not at a release: at
-the release run the partition's mutation check passed with two more
-survivors that the partition bench kills in every other run, bit 4 of
-`since_start_next + 64` in `older_occupancy` and the clear value of
-`older_valid_q` (both in `dsk_buffer`); the tile bench has no test that
-kills them. The
-four-state simulation of a netlist shows `scan_out` unknown in functional
-mode after reset, since chains end on flops without reset; `scan_out` is
-not a control output, and the check leaves it out. The top's hold margin
-is thin: +4.5 ps at FF on `scan_in[8]` into a partition's scan input. The
-clock ECO mixes RVT, LVT and SLVT clock cells, so the top's own skew is
-larger at FF (66.0 ps) than at SS; it was measured at all three corners,
-but the mix tracks process spread less well than a single flavour would.
-The clock ECO's timer reads arrivals about 29 ps later than sign-off's, so
-its windows are judged on relative figures. The ECO stage's own timer
-printed a setup figure of -1059.5 ps for the partition that its path
-report and sign-off did not show; a fresh session on its output reads
-+19.5 ps (record lane-r3).
-
-How the release run was made: the clone was laid beside the lock with an
-empty build folder for runs lane-r3 and top-r3, and the partition and the
-top's synthesis were built there; for run top-r5 the top was built again
-from its floorplan, its ECO stage again with the clock balance, and its
-views committed. `make signoff SIGNOFF_ARGS=--record` then ran end to end as
-one command, and `signoff run --release` at each level after it.
+were argued equivalent, not proved. At the top: `since_start_next[4]` in
+`avail_latest` (wrong only in the cycle after an align, when `dsk_ctrl`
+never reads), the descrambler's `lock_q` reset value (read only with
+`block_valid`, which shares its reset), the AM lock's `crc_load` (both
+versions load the same field whenever it is used), and, new in release
+1.1's draw, `!rst_n` stuck at 0 in the enable of `u_dsk`'s start-register
+clock gate, which leaves those registers unreset until the first start;
+the tile bench has no test that reads them before a start. At the
+partition: `over_latest` (66 words never follow a valid start). The
+bench is held as released, so none of them has a new test. The four-state
+simulation of a netlist shows `scan_out` unknown in functional mode after
+reset, since chains end on flops without reset. The separate wclk and rclk
+gates make a same-address read and write in one cycle depend on the
+corner; this happens only after the buffer has overflowed and the frame
+is dropped, and no test drives it (design review PG-4). The flow leaves
+registers behind clock gates untimed in shift mode, where the kit's ICG
+view stops the clock with SE high; sign-off times them.
 
 ## Building and testing
 
