@@ -243,7 +243,16 @@ It now makes the folder first.
 
 These are results of the checks on the final databases of runs lane-r4
 and top-r6 (release 1.1), run as steps of ``make signoff``, not faults in
-them. Every other check of section 2 passed on those databases: @PASSED@
+them, from the second ``make signoff`` of release 1.1, which found every
+stage current. Every other check of section 2 passed on those databases:
+four-state on the RTL and on both netlists, scan shift through both
+partition chains and all 20 chains of the top, rtl-cosim-lane,
+targets-lane (52.0%, SLVT 0.8%), targets-top (SLVT 0.1%), the partition's
+Gray report and flat timing in shift mode. The routed top reports were
+not reached in that run, since the routed partition report stopped the
+target first; they were made on the same databases in the working
+checkout (``runs/top-r6-clocks.txt``, ``runs/top-r6-gray.txt``) and pass
+at every corner.
 
 ===============================  ==============================================
 Check                            Miss
@@ -254,8 +263,13 @@ top-clock-report                 skew over the top's own core_clk sinks 63.8 ps
                                  pins 22.1 ps apart at SS against the plan's
                                  20 ps; every sink is within the
                                  specification's 100 ps
-lane-clock-report                core_clk insertion inside the partition
-                                 207.9 ps at SS against the plan's 200 ps
+lane-clock-report,               core_clk insertion inside the partition
+routed-reports-lane              207.9 ps at SS against the plan's 200 ps
+flat-timing                      core_clk setup -52.2 ps at SS in func mode at
+                                 u_lane7/u_eb/rd_data_q[24]/SI, from
+                                 scan_in[15] through the partition's hold
+                                 cell on scan_in[1] (428.6 ps); SI inputs are
+                                 unused in func mode, and shift mode passes
 ===============================  ==============================================
 
 6 Not covered

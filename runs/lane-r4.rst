@@ -66,3 +66,12 @@ four clock gates take 0.012 mW.
 Sign-off inside ``make signoff`` passed every check but ``rebuilt``, since
 the committed views were still release 1.0's; they were committed from this
 run afterwards.
+
+The partition's routed clock report (``runs/lane-r4-clocks.txt``) puts its
+core clock tree at 179.5 to 207.9 ps at SS, over the plan's 200 ps share
+by 7.9 ps (199.4 ps in run lane-r3), with the latest sink
+``u_eb/rd_count_q[3]``; its skew is 28.4 ps against the plan's 40 ps. The
+lane clock reaches 206.4 to 227.2 ps (20.8 ps of skew) and the rx\_
+registers 216.7 ps. The Gray buses stay under 96.3 ps with 7.6 ps of
+spread (``runs/lane-r4-gray.txt``). The 200 ps row is open as
+``bas_lane_clocks`` in ``signoff/pending``.

@@ -25,11 +25,18 @@ recorded correlation of the flow's timer with sign-off's. One `make signoff
 SIGNOFF_ARGS=--record` at commit 8de6896, in a clone laid beside the lock
 with an empty build folder, built both levels from synthesis (runs lane-r4
 and top-r6). Every sign-off check passed at both levels except `rebuilt`,
-since the committed views were still release 1.0's; they were committed
-from that build. The tile takes 103.3 mW at TT on the
-workload, against 193.0 mW in release 1.0. Three plan figures for the core
-clock stay open in `signoff/pending` (Status below), so `make signoff`
-ends with an error status on the project's two clock reports.
+since the committed views were still release 1.0's, and at the top
+`levels`, which reads the partition's verdict; the views were committed
+from that build. That invocation was stopped after both sign-offs, so the
+project's own checks ran only in the second one. A second `make signoff SIGNOFF_ARGS=--release` in the
+same clone, at commit b95564a with those views and `runs/signoff.csv`,
+found every stage current and gave **`SIGNOFF PASS bas_lane`** (30 checks)
+and **`SIGNOFF PASS bas_top`** (31 checks) with the release bars
+(`runs/release-1.1-bas_lane.txt`, `runs/release-1.1-bas_top.txt`). The
+tile takes 103.3 mW at TT on the workload, against 193.0 mW in release
+1.0. Three plan figures for the core clock and one func-mode scan path of
+the project's flat timing stay open in `signoff/pending` (Status below),
+so `make signoff` ends with an error status on those project checks.
 
 **Release 1.0** (commit c8c16cb, runs lane-r3 and top-r5) was signed off
 at both levels, with `signoff run --release` passing at both. It is built
@@ -49,8 +56,8 @@ of both releases. Release 1.1's figures come from runs lane-r4 and top-r6
 | Core clock, setup at SS with 5% OCV | 1.0 GHz | partition +18.0 ps; top +28.5 ps | partition +15.1 ps; top +29.2 ps | met |
 | Hold at SS, TT and FF | 0 ps | partition +7.4 ps; top +4.5 ps (FF) | partition +10.3 ps; top +6.2 ps (FF), +16.3 ps (TT), +21.4 ps (SS) | met |
 | Data slew, clock slew at TT, port registers from the mean arrival | 320 ps, 60 ps, 50 ps | met at both levels | met at both levels | met |
-| Core clock insertion, every sink | 590 ps | 507.9 ps at SS | 542.8 ps at SS (partition pin 334.9 ps and its tree 207.9 ps) | met |
-| Core clock skew, every sink | 100 ps | 76.9 ps SS, 73.1 ps TT, 75.9 ps FF | 74.1 ps SS, 69.7 ps TT | met |
+| Core clock insertion, every sink | 590 ps | 507.9 ps at SS, partitions flat | 502.9 ps at SS, partitions flat | met |
+| Core clock skew, every sink | 100 ps | 76.9 ps SS, 73.1 ps TT, 75.9 ps FF, partitions flat | 78.3 ps SS, 72.4 ps TT, 68.1 ps FF, partitions flat (`runs/top-r6-clocks.txt`) | met |
 | Top's own core clock sinks (plan) | 40 ps | 54.0 ps SS, 53.9 ps TT, 66.0 ps FF (clock ECO with RVT and SLVT clock cells) | 63.8 ps SS, 53.9 ps TT, 51.9 ps FF (LVT only) | open, pending `bas_top_clocks` |
 | Partition core clock pins (plan) | 350 ps, 20 ps apart | 331.5 to 347.4 ps, 15.9 ps apart | 312.8 to 334.9 ps, 22.1 ps apart at SS (18.5 TT, 16.7 FF) | open, pending `bas_top_clocks` |
 | Partition core clock share (plan) | 200 ps | 179.0 to 199.4 ps at SS | 179.5 to 207.9 ps at SS | open, pending `bas_lane_clocks` |
@@ -104,13 +111,23 @@ Open, in `signoff/pending`:
   and SLVT clock cells, which release 1.1 does not use.
 - `bas_lane_clocks`: the plan's 200 ps share for the partition's core
   clock tree, 207.9 ps at SS since the four regfile clock gates joined the
-  register tree. Every sink still meets the specification's 590 ps.
+  register tree (the partition's clock report and its routed report).
+  Every sink still meets the specification's 590 ps.
+- `flat_timing`: the project's flat timing reads core_clk setup -52.2 ps
+  at SS in func mode at the first flop of a partition's core-domain scan
+  chain (`u_lane7/u_eb/rd_data_q[24]/SI`, from `scan_in[15]`), through
+  272 ps of top buffering and the partition's own hold cell on its
+  `scan_in[1]` input (HB4xp67, 428.6 ps). In func mode `scan_en` holds
+  every SI input unused, shift mode passes with 7,313.6 ps, and release
+  1.0's flat check passed (+11.3 ps). Why the top's sign-off, which reads
+  the partition's timing view, does not show this path was not examined.
 
 Aims of release 1.1 that were missed without a pending row, since no
 check measures them: the top's hold cells (4,247 against at most 3,351;
 the scan chains took 4,601 of release 1.0's 6,703, all within 17 ps of the
 hold limit at FF), and `make signoff` ending with status 0 (the two clock
-reports above fail). The one `make signoff` from an empty build folder
+reports, the routed partition report and flat timing fail). The one
+`make signoff` from an empty build folder
 failed `rebuilt` as it had to, because views are committed from the build
 that makes them.
 
@@ -123,8 +140,11 @@ versions load the same field whenever it is used), and, new in release
 1.1's draw, `!rst_n` stuck at 0 in the enable of `u_dsk`'s start-register
 clock gate, which leaves those registers unreset until the first start;
 the tile bench has no test that reads them before a start. At the
-partition: `over_latest` (66 words never follow a valid start). The
-bench is held as released, so none of them has a new test. The four-state
+partition: `over_latest` (66 words never follow a valid start), and at
+the release, where the partition bench does not count, bit 4 of
+`since_start_next + 64` in `older_occupancy` and the clear value of
+`older_valid_q` (both in `dsk_buffer`), which the partition bench kills.
+The bench is held as released, so none of them has a new test. The four-state
 simulation of a netlist shows `scan_out` unknown in functional mode after
 reset, since chains end on flops without reset. The separate wclk and rclk
 gates make a same-address read and write in one cycle depend on the
@@ -150,13 +170,15 @@ pointer test and the four-state reset simulation of the RTL, and runs
 mutants) at both levels. The other takes the partition through placement
 with its constraint, supply, macro and floorplan checks, shifts through
 both chains of the placed partition, and runs `signoff --early` on the
-placed partition and on the top's netlist. It took 8 minutes on 15 cores
-beside the partition's sign-off (commit 5cb3f39). `make signoff` rebuilds both
+placed partition and on the top's netlist. It took 7 minutes on 15 cores
+beside a sign-off run (commit b95564a). `make signoff` rebuilds both
 levels to GDS, builds the hand-off views, runs the sign-off command at
 each level (the partition's beside the top's build), the project's own
-checks and the routed clock and Gray reports; it takes about three and a
-half hours from an empty build folder, and took 65 minutes in the release
-run, whose stages were all current. `make signoff SIGNOFF_ARGS=--record` also renews each level's
+checks and the routed clock and Gray reports. From an empty build folder
+on 15 cores it took 2 h 39 min for release 1.0 (commit c8c16cb); for
+release 1.1 the flow stages and both sign-offs took 1 h 56 min (commit
+8de6896, beside other runs), and the second invocation, whose stages
+were all current, took 53 minutes. `make signoff SIGNOFF_ARGS=--record` also renews each level's
 row of `runs/signoff.csv`, as after a change that moves the figures.
 `make handoff` builds the views that chip integration receives (see the
 Ravellin-BAS integration notes).
