@@ -49,7 +49,7 @@ LANE_CTS_INPUTS = $(LANE_WORK)/place.sum $(call LANE_SECTION,cts) $(LANE_ROOT)/f
 LANE_ROUTE_INPUTS = $(LANE_WORK)/cts.sum $(call LANE_SECTION,route) $(LANE_ROOT)/flow/common/vt_swap.tcl
 LANE_ECO_INPUTS   = $(LANE_WORK)/route.sum $(addprefix $(LANE_ROOT)/flow/common/,eco_extract.tcl eco.tcl)
 LANE_FINAL_INPUTS = $(LANE_WORK)/eco.sum
-LANE_VIEWS_INPUTS = $(LANE_WORK)/final.sum $(LANE_ROOT)/flow/bas_lane/views.tcl
+LANE_VIEWS_INPUTS = $(LANE_WORK)/final.sum $(LANE_ROOT)/flow/bas_lane/views.tcl $(LANE_ROOT)/flow/common/view_limits.tcl
 
 define lane_sum
 	@mkdir -p $(dir $(1))

@@ -15,7 +15,7 @@ HANDOFF_LANE_VIEWS ?= $(HANDOFF_ROOT)/build/bas_lane/views
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES   = func shift
 
-HANDOFF_INPUTS = $(addprefix $(HANDOFF_SCRIPTS)/,load.tcl views.tcl)
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_SCRIPTS)/,load.tcl views.tcl) $(HANDOFF_ROOT)/flow/common/view_limits.tcl
 
 export FLOW_HOME
 

@@ -78,6 +78,10 @@ if {!$::clock_tree_built} {
   close $file
 }
 
+# Every input pin holds the views' slew limit (view_limits.tcl)
+source $::env(FLOW_COMMON)/view_limits.tcl
+view_input_slew $view $view_input_slew_ps
+
 # The abstract does not depend on the corner
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/bas_lane.lef

@@ -6,7 +6,13 @@
 # REPORT_CLOCK_LIMITS holds {clock insertion_ps skew_ps} triples, and
 # REPORT_PORT_LIMITS {clock port_pattern insertion_ps} triples for the
 # registers that capture from those ports. Arrivals are measured without
-# the OCV derates, from the clock edge at the port.
+# the OCV derates, from the clock's pin: the earliest arrival at the cells
+# on the clock port's net, as the top's reports take a partition pin. The
+# constraints drive every input port through a BUFx4, and that model
+# driver's delay (about 28 ps for core_clk at SS) stands for the top's
+# last trunk stage, which the top's own report counts up to the pin; run
+# lane-r4's report counted it twice. The model driver's slower slew into
+# the tree stays in.
 set corner $::env(REPORT_CORNER)
 switch $corner {
   slow    { set libs $::env(WC_NLDM_LIB_FILES) }
@@ -84,6 +90,27 @@ proc clock_sinks {clock} {
   return [dict values $unique]
 }
 
+# Arrival at a clock's pin: the earliest arrival at the cells on the net
+# of its port, which must exist
+proc pin_arrival {clock} {
+  set port [get_ports -quiet $clock]
+  set net  [get_nets -quiet $clock]
+  if {![llength $port] || ![llength $net]} {
+    error "report_clocks.tcl: no port or net named $clock"
+  }
+  set arrivals {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    error "report_clocks.tcl: no clock arrival behind the $clock port"
+  }
+  return [tcl::mathfunc::min {*}$arrivals]
+}
+
 proc sink_arrival {pin} {
   set rise [get_property $pin arrival_max_rise]
   if {$rise eq "" || $rise eq "INF" || $rise eq "-INF"} {
@@ -106,6 +133,8 @@ foreach {clock insertion_limit skew_limit} $::env(REPORT_CLOCK_LIMITS) {
     incr failures
     continue
   }
+  set pin_time [pin_arrival $clock]
+  puts $output [format "%-10s %-8s %7s %9.1f  the pin, from the clock edge at the port" $clock $corner pin $pin_time]
   set arrivals {}
   foreach pin $sinks {
     set arrival [sink_arrival $pin]
@@ -114,7 +143,7 @@ foreach {clock insertion_limit skew_limit} $::env(REPORT_CLOCK_LIMITS) {
       incr failures
       continue
     }
-    lappend arrivals [list $arrival [get_full_name $pin]]
+    lappend arrivals [list [expr {$arrival - $pin_time}] [get_full_name $pin]]
   }
   set arrivals [lsort -real -index 0 $arrivals]
   lassign [lindex $arrivals 0] earliest first_name
@@ -168,10 +197,14 @@ foreach {clock pattern insertion_limit} $::env(REPORT_PORT_LIMITS) {
     incr failures
     continue
   }
+  set pin_time [pin_arrival $clock]
   set latest 0
   set latest_name ""
   foreach name $capture {
     set arrival [sink_arrival [get_pins $name]]
+    if {$arrival ne ""} {
+      set arrival [expr {$arrival - $pin_time}]
+    }
     if {$arrival eq ""} {
       puts "FAIL $pattern: no clock arrival at $name"
       incr failures

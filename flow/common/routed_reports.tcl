@@ -6,7 +6,10 @@
 # alone; top links the top netlist with the partition netlist and reads
 # the partition's SPEF once for each instance, as flat timing does.
 # Arrivals are taken without the OCV derates, from the clock edge at the
-# port of the level read.
+# port of the level read. Read alone, the partition's trees are given from
+# its pins, the earliest arrival behind each clock port, so that the
+# BUFx4 with which its constraints drive every input, a stand-in for the
+# top's last trunk stage, does not count in the partition's share.
 set level  $::env(ROUTED_LEVEL)
 set corner $::env(ROUTED_CORNER)
 set out    $::env(ROUTED_DIR)
@@ -192,10 +195,11 @@ proc spread_of {arrivals} {
 # it stands for it, which leaves out the few microns of wire from the pin
 # to them.
 proc pin_arrival {partition port} {
-  if {$partition eq ""} {
-    return 0.0
+  set net [expr {$partition eq "" ? $port : "$partition/$port"}]
+  if {![llength [get_nets -quiet $net]]} {
+    error "routed_reports.tcl: no net $net"
   }
-  set loads [get_pins -quiet -of_objects [get_nets $partition/$port] -filter "direction == input"]
+  set loads [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
   if {![llength $loads]} {
     error "routed_reports.tcl: nothing behind $partition/$port"
   }
@@ -332,11 +336,15 @@ if {$level eq "top"} {
       lappend registers $item
     }
   }
-  puts $clocks "core_clk at $corner, from the partition's core_clk pin (ps)"
+  set pin [pin_arrival "" core_clk]
+  foreach group {registers regfiles} {
+    set $group [lmap item [set $group] {list [expr {[lindex $item 0] - $pin}] [lindex $item 1]}]
+  }
+  puts $clocks [format "core_clk at %s, from the partition's core_clk pin, %.1f ps after the port's edge (ps)" $corner $pin]
   clock_header $clocks
   clock_row $clocks core_clk "registers" $registers
   clock_row $clocks core_clk "regfile pins" $regfiles
-  clock_row $clocks core_clk "every sink" [dict get $sinks top] \
+  clock_row $clocks core_clk "every sink" [concat $registers $regfiles] \
     [list $core_insertion_limit $core_skew_limit] "the plan"
 }
 
