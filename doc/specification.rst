@@ -207,7 +207,11 @@ balanced to the partition sinks at about 550 ps. A path between a partition
 and the top therefore sees at most the partition skew, the spread between
 partition pins and the top skew, 100 ps in all. The 40 ps of insertion
 margin covers the difference between the trees as estimated and as
-extracted. Each Gray bus runs between the lane tree
+extracted. The partition's share is counted from its core_clk pin, at the
+arrival of the first cells on the pin's net. The partition's own
+constraints drive every input through a BUFx4 model of the top's driver,
+which adds 27.7 ps at SS before the pin; that delay is the top's trunk in
+the tile and is not counted twice. Each Gray bus runs between the lane tree
 and the partition's core tree, which are built separately, so its
 synchronizers are placed next to the pointer registers.
 
@@ -269,6 +273,26 @@ difference. Clock nets held to M4 and M5 did not serve: the frame-bank
 write gate sits between two SRAMs that block M4, and its tree came out
 75 ps later than the rest at global route (run top-r6a).
 
+Routed, run top-r6's ungated register tree still came out 29.8 ps earlier
+on average than the placement model, and global route's estimate read
+each sink 21.5 to 56.2 ps later than the routed tree with no fixed offset
+by subtree, so no stage before detailed routing can place the last delays.
+The routed tree is therefore trimmed once, on the routed database with its
+extracted parasitics, timed at SS without derates as the clock reports
+time it (flow/bas_top/clock_trim.tcl). A leaf whose sinks start earlier
+than a window 34 ps wide ending at the latest top sink gets LVT BUFx2
+delay buffers at the input of its leaf buffer (or at the sink's own clock
+pin where its net also feeds clock cells), as many as bring the leaf's
+mean nearest the window's centre without its latest sink passing the
+window's end, each counted at 20 ps. A partition pin earlier than a window
+16 ps wide ending at the latest pin gets buffers at the input of the trunk
+buffer that drives it alone, by the same rule. The windows are 6 ps and
+4 ps inside the plan's 40 ps and 20 ps for the rounding of one buffer
+(18.5 to 20.5 ps at SS in run top-r6's balance chains). Delay is only
+added, so the latest sink and the latest pin stay where they are. The new
+buffers are legalized with every other cell fixed, only the changed nets
+are routed again, and the Vt swap ECO then runs on the trimmed database.
+
 3.6 Repair margins
 ------------------
 
@@ -325,6 +349,25 @@ stale worst slack after the Vt swaps, which a full update reads as
 +19.5 ps. The flow leaves the registers behind clock gates untimed in
 shift mode, where the kit's ICG view stops the clock with SE high, so
 sign-off's shift-mode hold in the partition is 4.5 ps below the flow's.
+
+3.7 Slew at the partition inputs
+--------------------------------
+
+The partition's timing view gives each input scalar setup and hold arcs,
+taken at the slew of the partition's own input driver, and no slew limit.
+The top then timed every partition input with the same arcs at any slew,
+and neither its repair nor its slew check saw the pin. In run top-r6 the
+top delivered 511 ps of slew at SS to u_lane7's scan_in[1] over a long
+wire, and the partition's first cell, an HB4xp67 hold cell, took 259 ps
+there against the 111 ps that the partition's sign-off read at 41 ps;
+thirteen partition inputs were above the 320 ps data slew limit at TT.
+Every input pin of the partition's views therefore carries a
+max_transition of 80 ps (flow/common/view_limits.tcl), about twice the
+slew at which the partition's sign-off drives its inputs. At SS the hold
+cell's delay grows about 0.3 ps per ps of input slew, so the partition's
+first cell stays within about 12 ps of what its sign-off timed. The top's
+repair, its ECO and its sign-off's slew check hold every partition input
+to that limit.
 
 4 Floorplan
 ===========
