@@ -292,6 +292,10 @@ buffer that drives it alone, by the same rule. The windows are 6 ps and
 added, so the latest sink and the latest pin stay where they are. The new
 buffers are legalized with every other cell fixed, only the changed nets
 are routed again, and the Vt swap ECO then runs on the trimmed database.
+This trim was tried in run top-r7 and its detailed route stopped with a
+flop pin left without an access point, so it is not in the flow; the
+section describes the attempt, and the 40 ps over the top's own sinks
+stays open.
 
 3.6 Repair margins
 ------------------

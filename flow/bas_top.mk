@@ -96,7 +96,7 @@ TOP_CTS_INPUTS   = $(TOP_WORK)/place.sum $(call TOP_SECTION,cts) \
                    $(addprefix $(TOP_FLOW)/,cts_pre.tcl cts_post.tcl partition_hold.tcl) $(TOP_COMMON)/vt_swap.tcl
 TOP_ROUTE_INPUTS = $(TOP_WORK)/cts.sum $(call TOP_SECTION,route) $(addprefix $(TOP_FLOW)/,grt_pre.tcl grt_post.tcl partition_hold.tcl) \
                    $(TOP_COMMON)/vt_swap.tcl
-TOP_ECO_INPUTS   = $(TOP_WORK)/route.sum $(TOP_COMMON)/eco_extract.tcl $(TOP_COMMON)/eco.tcl $(TOP_FLOW)/clock_trim.tcl
+TOP_ECO_INPUTS   = $(TOP_WORK)/route.sum $(TOP_COMMON)/eco_extract.tcl $(TOP_COMMON)/eco.tcl
 TOP_FINAL_INPUTS = $(TOP_WORK)/eco.sum $(TOP_FLOW)/layer_rc.tcl $(TOP_LANE_GDS)
 
 define top_sum
@@ -176,31 +176,24 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/cts.done $(TOP_WORK)/route.sum
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Routed clock trim, then the Vt swap ECO on the routed database, with
-# sign-off's slew limit of 320 ps. The route stage keeps its own database
-# (5_3_fillcell.odb); the trim writes 5_3_trim.odb, and the ECO result
-# becomes 5_route.odb, which the finish steps read. The trim's window over
-# the top's own sinks is 34 ps, 6 ps inside the plan's 40 ps for the
-# rounding of one buffer; its window over the partition pins is 16 ps,
-# 4 ps inside the plan's 20 ps. One BUFx2 driving a clock buffer adds
-# 18.5 to 20.5 ps at SS in run top-r6's balance chains (clock_trim.tcl).
-# Hold paths within 15 ps count as missing: this timer read hold within
-# 0.7 ps of sign-off at FF on run top-r5 and up to 12.0 ps better at SS,
-# and a Benes path 14 ps better in run top-r1.
-TOP_TRIM_ARGS = TRIM_BUFFER=BUFx2_ASAP7_75t_L TRIM_STEP=20 TRIM_TOP_WINDOW=34 TRIM_PIN_WINDOW=16
-TOP_ECO_ARGS  = ECO_SETUP_KEEP=50 ECO_HOLD_MARGIN=15 ECO_HOLD_KEEP=20 ECO_MAX_SLEW=320 $(TOP_TRIM_ARGS)
+# Vt swap ECO on the routed database, with sign-off's slew limit of
+# 320 ps. The route stage keeps its own
+# database (5_3_fillcell.odb), and the ECO result becomes 5_route.odb, which
+# the finish steps read. Hold paths within 15 ps count as missing: this
+# timer read hold within 0.7 ps of sign-off at FF on run top-r5 and up to
+# 12.0 ps better at SS, and a Benes path 14 ps better in run top-r1.
+# The routed clock trim (flow/bas_top/clock_trim.tcl) is not in this
+# stage: in run top-r7 its detailed route stopped with DRT-1231, a flop
+# pin left without an access point after 487 delay buffers were
+# legalized among fixed cells (run record top-r7).
+TOP_ECO_ARGS = ECO_SETUP_KEEP=50 ECO_HOLD_MARGIN=15 ECO_HOLD_KEEP=20 ECO_MAX_SLEW=320
 
 $(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
-	rm -f $(TOP_RESULT)/5_3_trim.odb $(TOP_RESULT)/trim.spef $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/eco.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_trim_extract \
-	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_SPEF=$(TOP_RESULT)/trim.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/clock_trim.tcl RUN_LOG_NAME_STEM=5_3_trim \
-	  TRIM_ODB=$(TOP_RESULT)/5_3_fillcell.odb TRIM_SPEF=$(TOP_RESULT)/trim.spef TRIM_OUT=$(TOP_RESULT)/5_3_trim.odb \
-	  $(TOP_TRIM_ARGS)
+	rm -f $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/eco.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-	  ECO_ODB=$(TOP_RESULT)/5_3_trim.odb ECO_SPEF=$(TOP_RESULT)/eco.spef
+	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_SPEF=$(TOP_RESULT)/eco.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_ODB=$(TOP_RESULT)/5_3_trim.odb ECO_SPEF=$(TOP_RESULT)/eco.spef ECO_OUT=$(TOP_RESULT)/5_4_eco.odb \
+	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_SPEF=$(TOP_RESULT)/eco.spef ECO_OUT=$(TOP_RESULT)/5_4_eco.odb \
 	  $(TOP_ECO_ARGS)
 	cp $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/5_route.odb
 	touch $@

@@ -208,3 +208,27 @@ A dash means the stage did not produce the figure.
      - 0 (router); sign-off drc passes
      - 3,959
      - top-r6.rst
+   * - lane-r5
+     - edf9c88, from synthesis in a clone with an empty build folder
+     - bas_lane
+     - the design of lane-r4 with an 80 ps input slew limit in its views;
+       identical to lane-r4 but for the views' 148 slew entries; sign-off
+       at 8d350b5 passes all 30 checks, clock report and routed report
+       pass with the partition share counted from its pin (180.2 ps at SS)
+     - +15.1 / 0 (sign-off, SS)
+     - +10.3
+     - 0
+     - 0 (router); sign-off drc passes
+     - 2,167
+     - lane-r4.rst
+   * - top-r7
+     - edf9c88, in the same clone and invocation, on lane-r5's views
+     - bas_top
+     - routed (no violation), then the routed clock trim, whose detailed
+       route stopped with DRT-1231; no ECO, GDS or sign-off
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - top-r7.rst

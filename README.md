@@ -38,6 +38,29 @@ tile takes 103.3 mW at TT on the workload, against 193.0 mW in release
 the project's flat timing stay open in `signoff/pending` (Status below),
 so `make signoff` ends with an error status on those project checks.
 
+**After release 1.1** (commits edf9c88 and 8d350b5, and the commit that
+adds this paragraph) three changes aim at the pending rows. The
+partition's timing views carry an 80 ps max_transition on every input,
+since their scalar arcs let run top-r6 drive thirteen partition inputs
+above 320 ps at TT unseen by the top's repair and sign-off, which is the
+cause of the flat timing miss (tile specification, section 3.7). The
+partition's core clock share is counted from its clock pin, leaving out
+the model driver of its own constraints (section 3.2): 151.8 to 180.2 ps
+at SS against the plan's 200 ps, so `bas_lane_clocks` is closed. The
+top's core clock tree gets a routed trim with LVT delay buffers before
+the ECO (section 3.5). `make signoff SIGNOFF_ARGS=--record` at commit
+edf9c88, in a clean clone with an empty build folder, rebuilt the
+partition identical to run lane-r4 apart from the views' slew entries;
+its sign-off failed only `rebuilt` until those views were committed, and
+at commit 8d350b5 the partition's sign-off and its clock report pass.
+The top of that build (run top-r7) stopped in the trim's detailed route
+with DRT-1231, a flop pin without an access point, so the trim was taken
+out of the flow again and **the top is not signed off at the current
+commit**: `views/bas_top/` and the top's row of `runs/signoff.csv` are
+still release 1.1's, and `make signoff` at this commit builds a top that
+sign-off has not yet read. Release 1.1 stays the signed-off state, built
+from its own commits as described above.
+
 **Release 1.0** (commit c8c16cb, runs lane-r3 and top-r5) was signed off
 at both levels, with `signoff run --release` passing at both. It is built
 again from a clean checkout of commit c8c16cb with `make signoff`; in a
@@ -60,7 +83,7 @@ of both releases. Release 1.1's figures come from runs lane-r4 and top-r6
 | Core clock skew, every sink | 100 ps | 76.9 ps SS, 73.1 ps TT, 75.9 ps FF, partitions flat | 78.3 ps SS, 72.4 ps TT, 68.1 ps FF, partitions flat (`runs/top-r6-clocks.txt`) | met |
 | Top's own core clock sinks (plan) | 40 ps | 54.0 ps SS, 53.9 ps TT, 66.0 ps FF (clock ECO with RVT and SLVT clock cells) | 63.8 ps SS, 53.9 ps TT, 51.9 ps FF (LVT only) | open, pending `bas_top_clocks` |
 | Partition core clock pins (plan) | 350 ps, 20 ps apart | 331.5 to 347.4 ps, 15.9 ps apart | 312.8 to 334.9 ps, 22.1 ps apart at SS (18.5 TT, 16.7 FF) | open, pending `bas_top_clocks` |
-| Partition core clock share (plan) | 200 ps | 179.0 to 199.4 ps at SS | 179.5 to 207.9 ps at SS | open, pending `bas_lane_clocks` |
+| Partition core clock share (plan) | 200 ps | 179.0 to 199.4 ps at SS | 180.2 ps at SS from the partition pin (207.9 ps with the model driver of the partition's constraints; run lane-r4 and its rebuild at commit edf9c88) | met at commit 8d350b5 |
 | Lane clock insertion, skew | 350 ps, 80 ps | 242.2 ps, 35.0 ps at SS | 227.2 ps, 20.8 ps at SS | met |
 | rx\_ capture insertion | 280 ps | 216.0 ps at SS | 216.7 ps at SS | met |
 | Gray pointer bus delay, spread | 800 ps, 250 ps | 94.9 ps, 9.9 ps at SS | 96.3 ps, 7.6 ps at SS | met |
@@ -109,18 +132,30 @@ Open, in `signoff/pending`:
   per subtree, so a second balance on it is the next attempt; it was not
   made in this release. Release 1.0 reached 54.0 ps at SS only with RVT
   and SLVT clock cells, which release 1.1 does not use.
-- `bas_lane_clocks`: the plan's 200 ps share for the partition's core
-  clock tree, 207.9 ps at SS since the four regfile clock gates joined the
-  register tree (the partition's clock report and its routed report).
-  Every sink still meets the specification's 590 ps.
 - `flat_timing`: the project's flat timing reads core_clk setup -52.2 ps
   at SS in func mode at the first flop of a partition's core-domain scan
   chain (`u_lane7/u_eb/rd_data_q[24]/SI`, from `scan_in[15]`), through
   272 ps of top buffering and the partition's own hold cell on its
   `scan_in[1]` input (HB4xp67, 428.6 ps). In func mode `scan_en` holds
   every SI input unused, shift mode passes with 7,313.6 ps, and release
-  1.0's flat check passed (+11.3 ps). Why the top's sign-off, which reads
-  the partition's timing view, does not show this path was not examined.
+  1.0's flat check passed (+11.3 ps). The top's sign-off did not show
+  the path because the partition's timing view has scalar setup and hold
+  arcs and had no slew limit: the top delivered 511 ps of slew at SS to
+  that pin over a long wire, and the hold cell took 259 ps where the
+  partition's sign-off, at 41 ps of slew, read 111 ps. The views now
+  carry an 80 ps limit on every input; the top built on them had not
+  reached flat timing when this README was written.
+- `bas_top_clocks`, continued: the top built at commit 8d350b5 on the
+  limited views came out of detailed routing with its own sinks 463.0 to
+  549.3 ps at SS (86.3 ps apart) and the partition pins 371.6 to
+  391.9 ps (20.3 ps apart), about 40 ps later than run top-r6 already at
+  the tree (subtree balance 0: 367.0 to 499.4 ps against 337.8 to
+  458.6 ps). Why the tree came out later was not examined; one candidate
+  is the new limit on the partitions' clock pins, which the tile
+  specification's reason (the first data cell) does not need. The
+  routed trim planned 245 trims with 487 delay buffers, and its detailed
+  route stopped with DRT-1231 (run record top-r7); it is the third
+  attempt at this row and gave no routed figure.
 
 Aims of release 1.1 that were missed without a pending row, since no
 check measures them: the top's hold cells (4,247 against at most 3,351;
