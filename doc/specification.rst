@@ -365,13 +365,23 @@ top delivered 511 ps of slew at SS to u_lane7's scan_in[1] over a long
 wire, and the partition's first cell, an HB4xp67 hold cell, took 259 ps
 there against the 111 ps that the partition's sign-off read at 41 ps;
 thirteen partition inputs were above the 320 ps data slew limit at TT.
-Every input pin of the partition's views therefore carries a
+Every data input pin of the partition's views therefore carries a
 max_transition of 80 ps (flow/common/view_limits.tcl), about twice the
 slew at which the partition's sign-off drives its inputs. At SS the hold
 cell's delay grows about 0.3 ps per ps of input slew, so the partition's
 first cell stays within about 12 ps of what its sign-off timed. The top's
-repair, its ECO and its sign-off's slew check hold every partition input
-to that limit.
+repair, its ECO and its sign-off's slew check hold every partition data
+input to that limit.
+
+The two clock pins (core_clk and lane_clk, marked as clocks in the view)
+carry no such limit: their arcs are the view's clock tree path, not a
+first data cell, and the top's clock slew is held by the tree builder and
+by sign-off's clock slew limit. Run top-r7 had the limit on the clock pins
+too, and its tree came out about 40 ps later at SS than run top-r6's; the
+top built without it (run top-r8) gave the same tree figures at the tree
+stage and the same 314 hold buffers at global route, so the limit on the
+clock pins was not the cause. The placements of runs top-r6 and top-r7
+differ by the repair of the partition data inputs.
 
 4 Floorplan
 ===========

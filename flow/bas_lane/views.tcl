@@ -36,7 +36,7 @@ file mkdir $views
 write_timing_model -library_name bas_lane_$corner -cell_name bas_lane $views/bas_lane_$corner.lib
 source $::env(FLOW_COMMON)/view_limits.tcl
 set limited [view_input_slew $views/bas_lane_$corner.lib $view_input_slew_ps]
-puts "views.tcl: $limited input pins limited to $view_input_slew_ps ps of slew"
+puts "views.tcl: $limited data input pins limited to $view_input_slew_ps ps of slew"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/bas_lane.lef
 }

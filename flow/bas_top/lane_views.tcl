@@ -78,7 +78,7 @@ if {!$::clock_tree_built} {
   close $file
 }
 
-# Every input pin holds the views' slew limit (view_limits.tcl)
+# Every data input pin (not the clock pins) holds the views' slew limit (view_limits.tcl)
 source $::env(FLOW_COMMON)/view_limits.tcl
 view_input_slew $view $view_input_slew_ps
 

@@ -13,15 +13,23 @@
 # partition inputs were above the specification's 320 ps, up to 1.5 ns
 # on scan_mode, and the top's sign-off passed.
 #
-# Every input pin of a view therefore carries view_input_slew_ps as its
-# max_transition. 80 ps is about twice the slew at which the partition's
-# own sign-off drives its inputs; at SS the HB4xp67 hold cell's delay
-# grows about 0.3 ps per ps of input slew, so the first cell stays within
-# about 12 ps of what that sign-off timed.
+# Every data input pin of a view therefore carries view_input_slew_ps as
+# its max_transition. 80 ps is about twice the slew at which the
+# partition's own sign-off drives its inputs; at SS the HB4xp67 hold
+# cell's delay grows about 0.3 ps per ps of input slew, so the first cell
+# stays within about 12 ps of what that sign-off timed.
+#
+# Clock pins (clock : true) are left out. Their arcs are the view's
+# clock tree path, and the reason above (the first data cell) does not
+# hold for them; the tree builder and sign-off hold the top's clock slew.
+# Run top-r8, built without the limit on the clock pins, came out of the
+# tree and global route as run top-r7 did with it.
 set view_input_slew_ps 80
 
-# Adds the limit after each input pin's direction in a Liberty file
-# written with a time unit of 1 ps, and returns the number of pins.
+# Adds the limit after each data input pin's direction in a Liberty file
+# written with a time unit of 1 ps, and returns the number of pins. A pin
+# whose attributes ahead of its first group hold "clock : true" is
+# skipped; every such pin must be found so, or the procedure fails.
 proc view_input_slew {lib limit} {
   set channel [open $lib]
   set text [read $channel]
@@ -32,12 +40,44 @@ proc view_input_slew {lib limit} {
   if {[regexp {max_transition} $text]} {
     error "view_limits.tcl: $lib already holds a max_transition"
   }
-  set count [regsub -all {(\n(\s*)direction\s*:\s*input\s*;)} $text "\\1\n\\2max_transition : $limit;" text]
+  set lines [split $text "\n"]
+  set out {}
+  set count 0
+  set clocks 0
+  set n [llength $lines]
+  for {set i 0} {$i < $n} {incr i} {
+    set line [lindex $lines $i]
+    lappend out $line
+    if {![regexp {^(\s*)direction\s*:\s*input\s*;\s*$} $line -> indent]} {
+      continue
+    }
+    # The pin's own attributes run up to its first group or its end
+    set clock 0
+    for {set j [expr {$i + 1}]} {$j < $n} {incr j} {
+      set next [lindex $lines $j]
+      if {[string match "*\{*" $next] || [string match "*\}*" $next]} {
+        break
+      }
+      if {[regexp {^\s*clock\s*:\s*true\s*;\s*$} $next]} {
+        set clock 1
+      }
+    }
+    if {$clock} {
+      incr clocks
+      continue
+    }
+    lappend out "${indent}max_transition : $limit;"
+    incr count
+  }
   if {$count == 0} {
-    error "view_limits.tcl: no input pin in $lib"
+    error "view_limits.tcl: no data input pin in $lib"
+  }
+  set declared [regexp -all -line {^\s*clock\s*:\s*true\s*;\s*$} $text]
+  if {$clocks != $declared} {
+    error "view_limits.tcl: $lib declares $declared clock pins, and $clocks were found after an input's direction"
   }
   set channel [open $lib w]
-  puts -nonewline $channel $text
+  puts -nonewline $channel [join $out "\n"]
   close $channel
   return $count
 }
