@@ -18,16 +18,16 @@ bas_lane,wire_length_um,73418.2
 bas_top,bench_frame_cycles,256
 bas_top,bench_traffic_end_ns,9787
 bas_top,bench_traffic_start_ns,5419
-bas_top,cell_area_um2,3958.78
+bas_top,cell_area_um2,4003.27
 bas_top,core_area_um2,116983
 bas_top,die_area_um2,118625
 bas_top,excepted_endpoints,3904
 bas_top,exceptions,20
-bas_top,hold_slack_ns,0.00615
+bas_top,hold_slack_ns,0.003348
 bas_top,max_delays_ns,1.8
 bas_top,period_ns,1
-bas_top,power_mw,103.311
-bas_top,setup_slack_ns,0.029165
+bas_top,power_mw,103.367
+bas_top,setup_slack_ns,0.017522
 bas_top,synth_cells,20406
 bas_top,timed_endpoints,24075
-bas_top,wire_length_um,342561
+bas_top,wire_length_um,342172
