@@ -241,35 +241,27 @@ It now makes the folder first.
 5 Misses on the current data
 ============================
 
-These are results of the checks on the final databases of runs lane-r4
-and top-r6 (release 1.1), run as steps of ``make signoff``, not faults in
-them, from the second ``make signoff`` of release 1.1, which found every
-stage current. Every other check of section 2 passed on those databases:
-four-state on the RTL and on both netlists, scan shift through both
-partition chains and all 20 chains of the top, rtl-cosim-lane,
-targets-lane (52.0%, SLVT 0.8%), targets-top (SLVT 0.1%), the partition's
-Gray report and flat timing in shift mode. The routed top reports were
-not reached in that run, since the routed partition report stopped the
-target first; they were made on the same databases in the working
-checkout (``runs/top-r6-clocks.txt``, ``runs/top-r6-gray.txt``) and pass
-at every corner.
+These are results of the checks on the final databases of runs lane-r6
+and top-r8, run as steps of ``make signoff SIGNOFF_ARGS=--record`` at
+commit 15d4d1e, not faults in them. Every other check of section 2 passed
+on those databases: four-state on the RTL and on both netlists, scan shift
+through both partition chains and all 20 chains of the top,
+rtl-cosim-lane, targets-lane, targets-top, the partition's clock report
+(core_clk 151.8 to 180.2 ps at SS from its pin), flat timing in both modes
+(core_clk setup +4.1 ps at SS and hold +3.3 ps at FF in func mode), and
+the routed reports of both levels at every corner
+(``runs/top-r8-clocks.txt``, ``runs/top-r8-gray.txt``).
 
 ===============================  ==============================================
 Check                            Miss
 ===============================  ==============================================
-top-clock-report                 skew over the top's own core_clk sinks 63.8 ps
-                                 at SS, 53.9 ps at TT and 51.9 ps at FF,
+top-clock-report                 skew over the top's own core_clk sinks 86.3 ps
+                                 at SS, 71.9 ps at TT and 62.2 ps at FF,
                                  against the plan's 40 ps, and the partition
-                                 pins 22.1 ps apart at SS against the plan's
-                                 20 ps; every sink is within the
-                                 specification's 100 ps
-lane-clock-report,               core_clk insertion inside the partition
-routed-reports-lane              207.9 ps at SS against the plan's 200 ps
-flat-timing                      core_clk setup -52.2 ps at SS in func mode at
-                                 u_lane7/u_eb/rd_data_q[24]/SI, from
-                                 scan_in[15] through the partition's hold
-                                 cell on scan_in[1] (428.6 ps); SI inputs are
-                                 unused in func mode, and shift mode passes
+                                 pins 372.4 to 392.6 ps at SS (20.2 ps apart)
+                                 against the plan's 350 ps and 20 ps (run
+                                 top-r8); every sink is within the
+                                 specification's 100 ps and 590 ps
 ===============================  ==============================================
 
 6 Not covered

@@ -232,3 +232,27 @@ A dash means the stage did not produce the figure.
      - -
      - -
      - top-r7.rst
+   * - lane-r6
+     - 15d4d1e, in the working checkout with an empty build folder
+     - bas_lane
+     - the design of lane-r5 with no slew limit on the views' two clock
+       pins; sign-off at 15d4d1e passes every check but rebuilt (views
+       then committed at 1674114); clock and routed reports pass
+     - +15.1 / 0 (sign-off, SS)
+     - +10.3
+     - 0
+     - 0 (router); sign-off drc passes
+     - 2,167
+     - top-r8.rst
+   * - top-r8
+     - 15d4d1e, on lane-r6's views, then make signoff SIGNOFF_ARGS=--record
+     - bas_top
+     - final, sign-off passes every check but rebuilt and levels (views
+       then committed at 1674114); flat timing passes in both modes; the
+       top's clock report fails the plan's 40 ps, 350 ps and 20 ps
+     - +17.5 / 0 (sign-off, SS)
+     - +3.3 (FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 4,003.3
+     - top-r8.rst

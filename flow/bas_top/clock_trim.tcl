@@ -218,7 +218,11 @@ foreach entry $plan {
   utl::info FLW 773 "  $key: $count"
 }
 
+# One free site either side of each new buffer, so that the flops it is
+# legalized beside keep their pin access (run top-r7 stopped with DRT-1231
+# on a flop's D pin after the trim's buffers were packed among them)
 global_connect
+set_placement_padding -instances [get_cells clktrim_*] -left 1 -right 1
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -239,7 +243,49 @@ foreach {variable flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_i
     lappend arguments $flag $::env($variable)
   }
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_trim_drc.rpt -verbose 1 {*}$arguments
+# A detailed route on a routed database can stop with DRT-1231 (a pin
+# without an access point) on a net that the edit did not touch. The
+# wires of each such pin's net are taken up as well, and the route is run
+# again, at most TRIM_ROUTE_RETRIES times; a fourth stop fails the stage.
+set retries [expr {[info exists ::env(TRIM_ROUTE_RETRIES)] ? $::env(TRIM_ROUTE_RETRIES) : 3}]
+# The error's text reaches only the log, so the route's messages are
+# also written to a file of their own and read from there.
+set route_log $::env(REPORTS_DIR)/5_trim_route.log
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_trim_drc.rpt -verbose 1 {*}$arguments} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set channel [open $route_log]
+  set text [read $channel]
+  close $channel
+  if {$attempt >= $retries || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    error "clock_trim.tcl: detailed route stopped ($message)"
+  }
+  # The message may escape the brackets of a flattened name, the database not
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "clock_trim.tcl: no instance for the pin $pin_name in: $message"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  if {$net eq "NULL"} {
+    error "clock_trim.tcl: no net on the pin $pin_name in: $message"
+  }
+  utl::warn FLW 774 "detailed route stopped at $pin_name, the wires of [$net getName] taken up, route run again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_trim_$attempt.rpt
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
