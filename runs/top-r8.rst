@@ -160,6 +160,29 @@ trims of 487 buffers. Its first route went from 909 violations to 493
 and stopped in the third iteration with DRT-1231 on two flop pins,
 ``u_apb_regs/g_stage_word[5].g_byte[3].byte_q[0]/SE`` and
 ``u_benes_net/second_settings_q[65]/D``, the second the same pin as in
-run top-r7. The script took up the first pin's net and routed again; that
-route started at 10,493 violations after its first iteration and had
-1,991 after its second.
+run top-r7. The script took up the first pin's net (``net5491``) and routed
+again. That route passed the third iteration without DRT-1231 but started
+from 10,493 violations (1,991, 1,640, 561, 498 after the next iterations)
+and stayed at 489 to 490 from the sixth iteration to the last (64th): 438
+metal spacing, 37 shorts and 14 others, on M1 and M2, most of them between
+the supply rails and the gated byte clock nets of ``u_apb_regs``
+(``clknet_0_u_apb_regs/g_stage_word[5].g_byte[3].byte_clk`` and its
+neighbours), and 35 at the trim's own buffers. The routed trim took about
+2 h 20 min at 4 threads. Its database is not clean, so it is no result
+of the flow; read with its own extraction it gives:
+
+=====================================  ===========  ===========  ===========
+core_clk, trimmed (not DRC clean)      SS           TT           FF
+=====================================  ===========  ===========  ===========
+Top's own sinks (plan 40)              47.8         42.6         40.0
+Partition pins, spread (plan 20)       22.2         19.3         17.5
+Partition pins, latest (plan 350)      389.9        298.4        245.8
+Every sink, partitions by their view   57.3         -            -
+=====================================  ===========  ===========  ===========
+
+The trim takes the top's sinks from 86.3 ps to 47.8 ps at SS, still 7.8
+ps over the plan, since the buffers were counted at 20 ps each against a
+34 ps window and the reroute moved the rest of the tree; the partition
+pins came out wider than before the trim (22.2 against 20.2 ps). This is
+the fourth attempt at ``bas_top_clocks``; the row stays open, and the
+trim stays out of the flow. The scratch folder is not part of the repository.

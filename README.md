@@ -137,15 +137,17 @@ Open, in `signoff/pending`:
   partition clock pins, taken off in run top-r8, was not the cause). Every
   sink still meets the specification's 100 ps (97.6 ps at SS, thin) and
   590 ps (560.5 ps at SS).
-- A fourth attempt at `bas_top_clocks` runs the routed trim on a copy of
-  run top-r8's routed database in a scratch folder, outside the flow: one
-  free site beside each new delay buffer, and a detailed route that takes
-  up the wires of a net whose pin is reported without an access point
-  (DRT-1231) and routes again, up to three times
-  (`flow/bas_top/clock_trim.tcl`). Its first route stopped again with
-  DRT-1231 in the third iteration, on two flop pins (one the same D pin as
-  in run top-r7); the outcome is recorded in run record top-r8. The trim
-  is not in the flow, and the figures above are without it.
+- A fourth attempt at `bas_top_clocks` ran the routed trim on a copy of
+  run top-r8's routed database in a scratch folder, outside the flow,
+  with one free site beside each new delay buffer and a detailed route
+  that takes up the wires of a net whose pin lost its access point
+  (DRT-1231) and routes again (`flow/bas_top/clock_trim.tcl`). It passed
+  DRT-1231 on the second try but ended with 489 routing violations (M1
+  and M2 spacing and shorts, mostly at `u_apb_regs`' gated byte clocks),
+  so it is no result; read with its own extraction, the top's sinks were
+  47.8 ps apart at SS, 42.6 at TT and 40.0 at FF, and the partition pins
+  22.2 ps (run record top-r8). The trim is not in the flow, and the
+  figures above are without it.
 
 Aims of release 1.1 that were missed without a pending row, since no
 check measures them: the top's hold cells (4,553 in run top-r8 and 4,247
