@@ -146,9 +146,11 @@ planned does not exist yet.
        and it stays a frame ahead with every CRC good.
      - Serious
      - Between frames, a block that is neither idle nor AM ends AM lock
-       (3.3). At merge word 0 of every frame all eight read pointers must be
-       at their latest start with equal frame numbers, or the tile leaves
-       alignment (4.2).
+       (3.3). Inside a frame, a loss of AM lock cuts the frame and flags the
+       lane's next marker, so the deskew buffer forgets the cut frame's start
+       and the frame is never delivered (3.3, 4.2). At merge word 0 of every
+       frame all eight read pointers must be at their latest start with
+       equal frame numbers, or the tile leaves alignment (4.2).
      - test=errors
    * - R2-2
      - dsk_ctrl matches frame n on all lanes, and the align pulse takes
@@ -157,9 +159,13 @@ planned does not exist yet.
      - Serious
      - Each deskew buffer keeps its two latest starts, and dsk_align_lsb
        carries bit 0 of the matched number, so each lane moves to the
-       matching start. A lane whose match is the older start has lost words
-       and overflows, and the word 0 check catches any other mismatch (3.5,
-       4.2).
+       matching start. An align uses only the starts recorded before its
+       cycle, and a start taken in the cycle of the pulse is recorded after
+       it. A lane that has already moved on to frame n+1 is left at an
+       occupancy of 64 plus the words of n+1 that it has written. It
+       overflows at once if it has written one. Otherwise it holds frame n
+       whole, and it overflows if its next write comes before the read of
+       that address, or else delivers frame n (3.5).
      - test=align
    * - R2-3
      - A reset asserted asynchronously reached flops with synchronous resets
@@ -341,11 +347,16 @@ planned does not exist yet.
      - Sign-off slack of run lane-r4 (+15.1 ps setup, +10.3 ps hold)
    * - PG-4
      - With separate wclk and rclk gates, a read and a write of one address
-       in one cycle return data that depends on the corner. This happens
-       only after the buffer overflows past 64 words.
+       in one cycle return data that depends on the corner. This happens at
+       an occupancy of 64, which the count keeps, so no overflow is flagged.
+       It happens on a lane 64 words (at least 327.7 ns) ahead of the latest
+       lane, and in the first reads after an align to a frame whose 64 words
+       were all written. The frame being read is delivered with the word
+       that the read returns.
      - Minor
-     - None. The frame is already marked overflowed and dropped. No test
-       drives this case, since the bench is held as released.
+     - None. The RTL returns the word held before the write, which belongs
+       to the frame being read. A lag of 64 words is beyond the interface
+       specification's 250 ns of lane skew. No test is aimed at this case.
      - Not covered
    * - PG-5
      - Section 4.6 named commit beaf800 as the last RTL change, although

@@ -74,6 +74,9 @@ that order with nothing between them, followed by at least two idle blocks. The 
 idle block between frames.
 The transmitter sends one frame on every lane in each frame period of at
 least 66 PHY words and fills the rest of the period with idle blocks.
+The lane-to-lane skew at the ports is at most 250 ns, gaps in ``rx_valid``
+included, so every block of a frame is accepted on the latest lane no more
+than 250 ns after the same block on the earliest lane.
 
 Data blocks are paired into 128-bit lane words: the first data block after
 the AM gives bits [63:0] of lane word 0 and the second gives bits [127:64],
@@ -134,10 +137,11 @@ The receiver looks for the block boundary at one of 66 bit offsets. At each
 accepted word both sync headers are tested. Lock is declared after 64
 consecutive valid headers at one offset. While not locked, an invalid header
 moves the offset by one bit (a slip) and restarts the count. While locked,
-the headers are counted in fixed windows of 64 (32 PHY words), each starting
-where the last one ended, and 16 invalid headers within one window end the
-lock, and the search
-starts again at the next offset. ``sts_block_lock`` shows the lock state.
+the headers are counted in fixed windows of 64 (32 PHY words). The first
+window starts with the header after the one that declares lock, and each
+later window where the last one ended. 16 invalid headers within one window
+end the lock, and the search starts again at the next offset.
+``sts_block_lock`` shows the lock state.
 
 3.3 AM lock and framing
 -----------------------
@@ -156,7 +160,10 @@ AM lock is lost, and search begins again at the next block, when:
   block with no idle block between them,
 * block lock is lost.
 
-A frame cut by a loss of AM lock delivers no word 63 and so no verdict.
+A loss of AM lock inside a frame, from its AM up to its CRC block, cuts the
+frame, whatever its cause. A cut frame delivers no word 63 and so no
+verdict. The lane's next entry, which is always the marker of the next AM,
+carries the loss flag of section 3.4.
 
 3.4 Elastic buffer
 ------------------
@@ -170,7 +177,8 @@ flag and the verdict. A frame therefore gives 65 entries: its marker and its
 64 lane words. The lane side makes at most one entry per lane clock cycle. The core side
 takes one entry per core cycle, so the EB cannot fill while both clocks run.
 An entry made while it is full is dropped, and the next entry written
-carries a loss flag. When the core side takes an entry with that flag it
+carries a loss flag. The marker that follows a cut frame (section 3.3)
+carries the same flag. When the core side takes an entry with that flag it
 sets ``sts_overflow``, so an aligned tile leaves alignment and discards the
 frame in progress instead of delivering it with words missing.
 
@@ -178,6 +186,22 @@ The pointers are Gray coded. For a depth that is not a power of two they
 use the cyclic Gray code of length 2 x ``EB_DEPTH`` taken from the reflected
 code, starting at value 2^(n-1) - ``EB_DEPTH`` where n is the pointer width,
 so every step, the wrap included, changes one bit.
+
+An entry is written into the deskew buffer 6 lane cycles plus 5 to 7 core
+cycles after the ``lane_clk`` edge that accepts the PHY word holding the
+entry's last block, which is 35.7 to 37.7 ns with a 195.3125 MHz lane clock
+and a 1.0 GHz core clock. A marker's number shows on ``dsk_start_num`` from
+that core edge. The lane side takes the 6 lane cycles up to the EB write.
+The first core edge that samples the new write pointer follows within one
+core cycle, or within two if the synchronizer's first flop misses the
+change, and the entry is written 5 core cycles after that edge. An RTL
+simulation, whose synchronizers never miss, gives 5 to 6 core cycles (35.7
+to 36.7 ns). These figures hold when the next PHY word is accepted at the
+following lane edge. The block aligner keeps each PHY word until the next
+one arrives, so a gap in ``rx_valid`` after a word delays its entries by the
+length of the gap. Lane word 63 waits for its CRC block, and its entry is
+timed from the PHY word that holds the CRC block, which is one word later
+when the CRC block starts a PHY word.
 
 3.5 Deskew buffer
 -----------------
@@ -197,19 +221,18 @@ those of the latest.
 An entry with the loss flag (section 3.4) sets ``sts_overflow`` and makes the
 buffer forget the starts recorded before it, as a flush does, since the
 words behind those starts are incomplete. A flagged marker is recorded as
-the only start. A flagged entry taken in the cycle of a ``dsk_align`` counts
-after the align. After a hold of the core clock while aligned, the frame in
+the only start. After a hold of the core clock while aligned, the frame in
 progress, the frames whose words were dropped and a frame whose marker was
 already in the EB before the drops are all lost, and the tile realigns on the
 next complete frame.
 
 The buffer has an occupancy count of 0 to 127. A write adds one, a read
-removes one, and the count saturates at 127. An occupancy above 64 means
-that an unread word has been overwritten: ``sts_overflow`` is then set and
-stays set until the next ``dsk_align`` or flush. It is also set before the
-first align whenever the occupancy passes 64, and the top ignores it while
-not aligned. ``dsk_word_avail`` is high
-while the occupancy is above zero.
+removes one, and the count saturates at 127. A read and a write in the same
+cycle leave the count unchanged. An occupancy above 64 means that an unread
+word has been overwritten: ``sts_overflow`` is then set and stays set until
+the next ``dsk_align`` or flush. It is also set before the first align
+whenever the occupancy passes 64, and the top ignores it while not aligned.
+``dsk_word_avail`` is high while the occupancy is above zero.
 
 On ``dsk_align``, the read pointer moves to the latest start if bit 0 of its
 number equals ``dsk_align_lsb``, and the occupancy becomes the number of
@@ -218,10 +241,17 @@ read pointer moves there and the occupancy becomes that number plus 64,
 which is an overflow whenever a word has been written since the latest
 start. If neither matches, the pointer is left alone and ``sts_overflow`` is
 set. ``sts_overflow`` is cleared by the align itself before these rules
-apply. Because a frame is exactly 64 words, the older and the latest start
-share an address, so a lane aligned to its older start fails the word-0 check
-of section 4.2 and the tile aligns again on the next frame. A ``dsk_rd_en`` in
-the cycle of a ``dsk_align`` is ignored.
+apply. An entry taken in the cycle of a ``dsk_align`` counts after the
+align. The align uses the starts recorded before that cycle, a word written
+in that cycle counts in the occupancy, and a marker or a loss flag taken in
+that cycle acts on the state that the align leaves. A ``dsk_rd_en`` in the
+cycle of a ``dsk_align`` is ignored.
+
+Because a frame is exactly 64 words, the older and the latest start share an
+address. A lane aligned to its older start with no word written since its
+latest start holds the older frame whole, at an occupancy of 64. Its next
+write overflows if it comes before the read of the same address, and
+otherwise the lane delivers the older frame's words.
 
 Every deskew output shows the effect of a write, a ``dsk_rd_en`` or a
 ``dsk_align`` at most one cycle after the edge that takes it, because the
@@ -231,11 +261,22 @@ top samples them once and releases at most every four cycles.
 word appears on ``dsk_rd_data`` two cycles later and stays there until the
 next read. ``dsk_at_start`` is high when a start is recorded and the read
 pointer equals the latest start's address. Reads at a zero occupancy are
-ignored, and ``dsk_rd_en`` must not be high in two consecutive cycles.
+ignored, even when a word is written at the same edge, and ``dsk_rd_en``
+must not be high in two consecutive cycles.
 
-A read and a write of one address in the same cycle happen only when the
-occupancy is 64, and the read then returns either word. The tile treats that
-lane as overflowing at the next write, so the order is free.
+A read and a write of one address in the same cycle happen only at an
+occupancy of 64, when the read pointer is a whole frame behind the write
+address. This is the case on a lane that runs 64 lane words ahead of the
+latest lane, a lag of at least 327.7 ns and so beyond the limit of section
+2.4, and in the first reads after an align to a frame whose 64 words have
+all been written. The tile then reads each address just before, or in the
+same cycle as, the write of the next frame's word to it. The occupancy goes
+64, 63, 64, or stays at 64 when the read and the write fall in one cycle,
+and never passes 64, so no overflow is flagged and the frame being read is
+delivered with the words that the reads return. In the RTL a read returns
+the word held before the write of the same cycle. The regfiles' write and
+read clocks are gated separately, so in the macros the word returned depends
+on the corner (Ravellin-BAS design review, row PG-4).
 
 3.6 Resets of the partition
 ---------------------------
@@ -247,8 +288,9 @@ Reset               Effect
 ==================  =========================================================================
 ``lane_rst_n`` low  Block lock, AM lock, descrambler and the EB's lane side are cleared.
                     The core side flushes (``sts_flush`` high): the EB and the deskew buffer
-                    are emptied and the recorded starts are forgotten. The flush lasts until
-                    the lane side has left reset and its pointer value has reached the core.
+                    are emptied (write address and read pointer back to 0) and the recorded
+                    starts are forgotten. The flush lasts until the lane side has left
+                    reset and its pointer value has reached the core.
                     ``dsk_start_valid`` falls; ``dsk_crc_ok``, ``dsk_start_num`` and
                     ``sts_lane_num`` keep their values.
 ``core_rst_n`` low  Every core-domain register of the partition is cleared and the EB's lane
@@ -257,6 +299,8 @@ Reset               Effect
                     Block lock and AM lock are kept. Entries made during the flush are lost,
                     so the next complete frame starts at the next AM.
 ==================  =========================================================================
+
+While ``sts_flush`` is high, ``dsk_align`` and ``dsk_rd_en`` are ignored.
 
 Neither side moves a Gray pointer while the other samples it. The side that
 resets holds the other in flush, through a reset synchronizer that catches a
@@ -336,6 +380,16 @@ enable bit is cleared. A discarded frame's bank returns to empty and the
 event is counted in ``ALIGN_LOSSES``, which counts every exit from
 alignment, a cleared enable bit included. Alignment is then sought again.
 
+A frame counts as complete only once every read of it is known to have been
+taken, two cycles after the release of merge word 63, so a loss of alignment
+in those two cycles also discards it. A frame cut on any lane by a loss of AM
+lock (section 3.3) is never delivered. The tile leaves alignment when that
+lane loses AM lock. If it aligns to the cut frame in the short time between
+the return of AM lock and the arrival of the lane's flagged marker at its
+deskew buffer, the ``sts_overflow`` of that marker reaches the controller no
+later than the lane's first word of the next frame, so no word of that frame
+is released as a word of the cut one.
+
 The frame's CRC verdict is the AND of the eight ``dsk_crc_ok`` values
 sampled with merge word 63.
 
@@ -383,9 +437,9 @@ Bank A and bank B each hold one frame of 256 groups of 256 bits, group g at
 address g, with output o in bits [4o+3:4o]. Each bank is empty, filling,
 full or unloading.
 
-A frame goes to the bank after the one last filled (bank A after a core
-reset). If that bank is not empty when the frame's group 0 is written, the
-whole frame is dropped and counted in ``FRAMES_DROPPED``. A bank becomes
+A frame goes to the bank after the one that last became full (bank A after
+a core reset). If that bank is not empty when the frame's group 0 is
+written, the whole frame is dropped and counted in ``FRAMES_DROPPED``. A bank becomes
 full when its 256 groups are written. Its verdict is the frame's CRC verdict.
 
 A shot strobe event is a rising edge of ``shot_strobe`` as sampled by
@@ -468,6 +522,9 @@ Offset   Register              Access  Domain  Contents
 0x080    ``MAP_COMMIT``        RW      core    [7:0] group number to commit; reads the last committed
 =======  ====================  ======  ======  ==============================================
 
+Bits outside the listed fields read as zero, and writes to them have no
+effect.
+
 APB-domain registers answer with ``apb_pready`` in the access phase's first
 cycle. An address with bits [11:8] not zero or bits [1:0] not zero is
 unmapped. A write to ``CTRL`` or ``MAP_COMMIT`` with ``apb_pstrb[0]`` low has
@@ -539,8 +596,13 @@ Case                                          Outcome
 APB commit and crossbar read of one group     The crossbar reads first; the commit takes the
                                               next cycle with no read. The group uses the old
                                               or the new entry whole, never a mix.
-Deskew read and write of one address          Only at occupancy 64; the order is free, and the
-                                              lane overflows at its next write.
+Deskew read and write of one address          Only at occupancy 64, which the count keeps. The
+                                              read returns the word held before the write in the
+                                              RTL, and a word that depends on the corner in the
+                                              regfile macros (section 3.5).
+Align in the cycle of a marker                The align uses the starts recorded before that
+                                              cycle, and the marker is recorded after it
+                                              (section 3.5).
 Strobe event while a bank fills               The strobe unloads only a full bank; the filling
                                               bank is not affected.
 Strobe event while a bank unloads             Counted in ``STROBES_MISSED``, no other effect.
@@ -554,11 +616,14 @@ Core reset during a core-domain APB access    The access ends with ``apb_pslverr
 APB reset during a core-domain access         The access is abandoned. The core completes it at
                                               most once, and never repeats it after the APB
                                               side leaves reset.
+APB reset during a staging-word write         The write may or may not take effect.
 Access in the first cycle after a reset       Served normally by a live domain. A core-domain
                                               access in the first APB cycles after a core reset
                                               ends with ``apb_pslverr`` until the core's reset
                                               has reached the APB side and been released.
-Lane reset during a frame                     The tile leaves alignment and discards the frame.
+Lane reset during a frame                     The tile leaves alignment and discards the frame,
+                                              unless every read of it has been taken
+                                              (section 4.2).
 Core reset during an unload                   ``tx_valid`` falls once the synchronized reset
                                               arrives (section 4.10); the cut frame has no
                                               ``tx_last``.

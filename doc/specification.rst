@@ -600,13 +600,21 @@ effect of each reset alone is given in the interface specification,
 sections 3.6 and 4.9. The rules below settle the cases in rows R2-1 to R2-5
 and R2-7 of the Ravellin-BAS design review.
 
-5.2 Between frames
-------------------
+5.2 Loss of AM lock
+-------------------
 
 Between a CRC block and the next AM, only idle blocks are accepted. Any other
 block, a corrupted AM included, ends AM lock (interface specification,
 section 3.3). A lane that misses an AM therefore drops the tile out of
 alignment instead of delivering its next frame in place of the missed one.
+
+A loss of AM lock inside a frame cuts that frame. The lane's next marker
+then carries the elastic buffer's loss flag, so the deskew buffer forgets the
+cut frame's start and sets sts_overflow. Because AM lock returns at the next
+AM, more than ten core cycles before that marker is written, the tile can
+still align to the cut frame through its stale start, but it leaves on the
+marker's overflow before the lane has a word of the next frame to release
+(interface specification, sections 3.3, 3.4 and 4.2).
 
 5.3 Word 0 check
 ----------------
@@ -614,20 +622,27 @@ alignment instead of delivering its next frame in place of the missed one.
 At merge word 0 of every frame, all eight read pointers must be at their
 latest recorded start (dsk_at_start high) and all eight latest frame numbers
 must be equal. Otherwise the tile leaves alignment and discards the frame
-(interface specification, section 4.2). The CRC verdict is checked per lane and cannot detect a lane
-that is a whole frame off, so this check is the only protection against it.
+(interface specification, section 4.2). The CRC verdict is checked per lane
+and cannot detect a lane that is a whole frame off. Such a lane is kept out
+by this check together with the framing rules of section 5.2 and the align
+rule of section 5.4.
 
 5.4 Align to the matching start
 -------------------------------
 
 Each deskew buffer keeps its two latest starts. dsk_align carries bit 0 of
 the frame number that dsk_ctrl matched (dsk_align_lsb), and each lane moves
-its read pointer to the start with that bit 0. A lane that records the next
-start between the decision and the pulse moves to its older start. Because
-the buffer holds one frame, that lane has lost a word if it has written any
-word since its newer start, and it reports overflow. The word 0 check
-catches any mismatch that remains (interface specification, sections 3.5
-and 4.2).
+its read pointer to the start with that bit 0. An align uses only the starts
+recorded before its cycle, so a lane that records the next start between
+the decision and the pulse, or in the cycle of the pulse, ends with its read
+pointer at its older start. Its occupancy is then 64 plus the words written
+since its newer start. Because the buffer holds one frame, that lane has
+lost a word if it has written any word since its newer start, and it
+reports overflow at once. Otherwise it holds the matched frame whole at an
+occupancy of 64 and reports overflow if its next write comes before the read
+of that address. If the read comes first, or in the same cycle, the lane
+delivers the matched frame like the other lanes (interface specification,
+section 3.5).
 
 5.5 Reset assertion
 -------------------
@@ -636,11 +651,11 @@ In every bas_reset_sync, the asynchronously cleared stages are followed by
 two plain flops, and only the output of the plain flops resets other flops.
 A reset therefore reaches the synchronous-reset flops two edges after it is
 asserted and never between edges, so no register can take a reset in some
-bits and not in others. The tx\_ registers take the core reset at the third
-core_clk edge after core_rst_n falls, and a word taken at the first two
-edges is an ordinary transfer of the cut frame. The transmitter finds the
-next frame by tx_first, which marks word 0 of every frame (interface
-specification, section 4.6).
+bits and not in others. The core_clk edge at which the tx\_ registers take
+the core reset, and the transfers that the transmitter can see before it,
+are given in the interface specification, sections 4.9 and 4.10. The
+transmitter finds the next frame by tx_first, which marks word 0 of every
+frame (interface specification, section 4.6).
 
 5.6 Order of EB pointer resets
 ------------------------------

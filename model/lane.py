@@ -211,8 +211,10 @@ class LaneReceiver:
     """Block lock, descrambler, AM lock and CRC check of one lane.
 
     push_word returns the elastic-buffer entries made by one PHY word:
-    ("marker", frame, lane) and ("word", value, verdict), where verdict
-    is None except on lane word 63.
+    ("marker", frame, lane, loss) and ("word", value, verdict), where
+    verdict is None except on lane word 63. loss is True on the first
+    marker after a loss of AM lock inside a frame (from its AM to its CRC
+    block): that frame was cut, and the marker carries the loss flag.
     """
 
     def __init__(self):
@@ -227,10 +229,13 @@ class LaneReceiver:
         self.lane = None
         self.frame = None
         self.losses = 0
+        self.cut = False
 
     def lose_am_lock(self):
         if self.am_lock:
             self.losses += 1
+        if self.state in ("data", "crc"):
+            self.cut = True
         self.am_lock = False
         self.state = "search"
         self.held = None
@@ -293,4 +298,5 @@ class LaneReceiver:
         self.crc = 0xFFFFFFFF
         self.lane = (payload >> 8) & 7
         self.frame = (payload >> 16) & 0xFFFF
-        return [("marker", self.frame, self.lane)]
+        loss, self.cut = self.cut, False
+        return [("marker", self.frame, self.lane, loss)]

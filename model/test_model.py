@@ -69,7 +69,7 @@ def test_lane_round_trip():
     receiver, entries = receive(lane_stream(5, frames), bit_offset=29)
     assert receiver.block_lock.slips > 0
     markers = [e for e in entries if e[0] == "marker"]
-    assert markers == [("marker", f, 5) for f, _ in frames]
+    assert markers == [("marker", f, 5, False) for f, _ in frames]
     words = [e for e in entries if e[0] == "word"]
     assert [w[1] for w in words] == [w for _, ws in frames for w in ws]
     verdicts = [w[2] for w in words if w[2] is not None]
@@ -97,6 +97,8 @@ def test_am_lock_loss():
     assert receiver.block_lock.locked
     markers = [e[1] for e in entries if e[0] == "marker"]
     assert markers == [0, 1, 2]
+    # Frame 1 was cut, so the marker of frame 2 carries the loss flag
+    assert [e[3] for e in entries if e[0] == "marker"] == [False, False, True]
     verdicts = [e[2] for e in entries if e[0] == "word" and e[2] is not None]
     assert verdicts == [True, True]
 
@@ -210,6 +212,35 @@ def test_deskew_buffer():
     single.write(1)
     single.align(1)
     assert single.overflow and single.occupancy == 1
+
+
+def test_deskew_align_with_marker():
+    # An align in the cycle of frame 9's marker takes frame 8's start with
+    # its 64 words, and the next write overflows.
+    buffer = tl.DeskewBuffer()
+    buffer.marker(8, 0)
+    for n in range(64):
+        buffer.write(n)
+    buffer.align(0)
+    buffer.marker(9, 0)
+    assert not buffer.overflow and buffer.occupancy == 64 and buffer.at_start()
+    buffer.write(64)
+    assert buffer.overflow
+
+
+def test_deskew_loss_flag():
+    # A flagged marker forgets the starts before it: an align to the cut
+    # frame's number then finds no start.
+    buffer = tl.DeskewBuffer()
+    buffer.marker(8, 0)
+    for n in range(21):
+        buffer.write(n)
+    buffer.marker(9, 0, loss=True)
+    assert buffer.overflow and buffer.start_valid and len(buffer.starts) == 1
+    buffer.align(0)
+    assert buffer.overflow
+    buffer.align(1)
+    assert not buffer.overflow and buffer.occupancy == 0 and buffer.at_start()
 
 
 def test_deskew_resets():

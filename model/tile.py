@@ -198,7 +198,13 @@ def tagged_lane_words(lane_words, frame):
 # ================================================================
 
 class DeskewBuffer:
-    """Core side of one lane, interface sections 3.5 and 3.6."""
+    """Core side of one lane, interface sections 3.5 and 3.6.
+
+    One call is one entry, align or read. An align takes the starts
+    recorded before its cycle: where a marker and an align fall in one
+    cycle, call align first. An entry with the loss flag (loss=True) makes
+    the buffer forget the starts recorded before it and sets the overflow.
+    """
 
     def __init__(self):
         self.core_reset()
@@ -226,15 +232,23 @@ class DeskewBuffer:
     def word_avail(self):
         return self.occupancy > 0
 
-    def marker(self, frame, lane):
+    def lose(self):
+        self.starts = []
+        self.overflow = True
+
+    def marker(self, frame, lane, loss=False):
+        if loss:
+            self.lose()
         self.starts.append({"address": self.write_address, "frame": frame,
                             "lane": lane, "written": 0})
         self.starts = self.starts[-2:]
         self.start_num = frame
         self.lane_num = lane
 
-    def write(self, word, verdict=None):
+    def write(self, word, verdict=None, loss=False):
         """Returns True for a failed verdict, the sts_crc_err pulse."""
+        if loss:
+            self.lose()
         self.memory[self.write_address] = word
         self.write_address = (self.write_address + 1) % DESKEW_WORDS
         self.occupancy = min(self.occupancy + 1, 127)

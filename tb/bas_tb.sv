@@ -122,6 +122,21 @@ module bas_tb;
   localparam real         FULL_AFTER_AM    = 385.0;
   localparam real         WINDOW_LOSS      = 590.0;
 
+  // Lane resets timed against the release of merge word 63, the first to
+  // flush TAIL_FIRST cycles after it and each further one a cycle later, all
+  // within TAIL_FRAMES frames. The release is nine cycles before the bank
+  // counts as full (tile specification, section 1.3).
+  localparam int          TAIL_TRIES       = 6;
+  localparam int          TAIL_FIRST       = -3;
+  localparam int          TAIL_FRAMES      = 24;
+  localparam int          RELEASE_TO_FULL  = 9;
+
+  // Enables for an align in the cycle of the next frame's marker. The first
+  // is written ALIGN_FROM after lane 5's AM of that next frame and each
+  // further try one cycle later.
+  localparam int          ALIGN_TRIES      = 10;
+  localparam real         ALIGN_FROM       = 27.0;
+
   // ==============================================================
   // Run settings
   // ==============================================================
@@ -189,6 +204,8 @@ module bas_tb;
   bit          strobed     [MAXF];
   bit          frame_held  [MAXF];
   real         held_ns     [MAXF];
+  real         release_seen  [MAXF];
+  bit          release_known [MAXF];
 
   int          grp_old       [GROUPS];
   int          grp_new       [GROUPS];
@@ -413,6 +430,7 @@ module bas_tb;
           FAULT_SYNC:      sync_burst[lane] = fault_count[seq];
           FAULT_SYNC_LATE: sync_late[lane] = fault_count[seq];
           FAULT_SCRAMBLER: scrambler[lane] = '1;
+          FAULT_CTRL_SYNC: header = SYNC_CONTROL;
           default:         ;
         endcase
       end
@@ -1263,14 +1281,25 @@ module bas_tb;
         skew_b = skew_a;
       end
       "reset_lane": begin
+        watchdog_ns = 40000.0;
         for (int i = 0; i < LANES; i++)
           skew_a[i] = (i == 3) ? 0.0 : 100.0 + random_real(0.0, 4.0);
         skew_b = skew_a;
       end
       "align": begin
-        for (int i = 0; i < LANES; i++)
-          skew_a[i] = (i == 5) ? 0.0 : 100.0 + random_real(0.0, 4.0);
-        skew_b = skew_a;
+        // Lane clocks at 5.12 ns and in phase, with frames of 75 PHY words
+        // (384 ns), so each frame meets the core clock at the same phase.
+        // The phase puts each AM slot 0.2 ns after the frame's start, so in
+        // the second part the skews of 3.0 to 4.8 ns hold the other lanes
+        // exactly one PHY word behind lane 5.
+        frame_period = 75.0 * 5.12;
+        watchdog_ns  = 40000.0;
+        for (int i = 0; i < LANES; i++) begin
+          lane_period[i] = 5.12;
+          lane_phase[i]  = 1.16;
+          skew_a[i]      = (i == 5) ? 0.0 : 100.0 + random_real(0.0, 4.0);
+          skew_b[i]      = (i == 5) ? 0.0 : random_real(3.0, 4.8);
+        end
       end
       "backpressure": begin
         // A slow unload takes up to about 800 cycles, so frames come every microsecond
@@ -1542,6 +1571,7 @@ module bas_tb;
     logic [23:0] seen_high;
     logic [23:0] seen_low;
     logic [23:0] last;
+    logic [31:0] losses;
     first = first_unsent() + 1;
     set_fault(first + 2,  FAULT_CRC,       5, 77, 0, EXPECT_MUST);
     set_fault(first + 4,  FAULT_SYNC,      1, 60, 1, EXPECT_NEVER);
@@ -1586,7 +1616,14 @@ module bas_tb;
     // A CRC block between frames also loses AM lock
     set_fault(first + 44, FAULT_GAP_CRC,   6, 0, 0, EXPECT_MAY);
     expect_kind[first + 45] = EXPECT_MAY;
-    start_traffic(48, first);
+
+    // A data block with a control header cuts lane 4's frame after ten
+    // words, while the tile still works on the frame before. AM lock returns
+    // at the next AM, with the cut frame's start still recorded, and the
+    // next frame must be delivered.
+    expect_kind[first + 46] = EXPECT_MAY;
+    set_fault(first + 47, FAULT_CTRL_SYNC, 4, 21, 0, EXPECT_NEVER);
+    start_traffic(50, first);
 
     wait_block(4, first + 14, 4);
     watch_lanes(am_time[first + 14][4] + 250.0, seen_high, seen_low, last);
@@ -1615,9 +1652,21 @@ module bas_tb;
     if (seen_low[6] || !seen_low[14])
       fail($sformatf("after an AM straight after a CRC block on lane 6, block lock was %s and AM lock was %s",
                      seen_low[6] ? "lost" : "kept", seen_low[14] ? "lost" : "kept"));
+
+    wait_block(4, first + 47, 21);
+    watch_lanes($realtime + 150.0, seen_high, seen_low, last);
+    if (seen_low[4] || !seen_low[12])
+      fail($sformatf("after a data block with a control header on lane 4, block lock was %s and AM lock was %s",
+                     seen_low[4] ? "lost" : "kept", seen_low[12] ? "lost" : "kept"));
     drain();
     check_delivery();
-    check_counters(0, 9, 5);
+    check_counters(0, -1, 5);
+
+    // An align on the cut frame before its lane's flagged marker arrives
+    // adds one exit
+    read_ok(REG_ALIGN_LOSSES, losses);
+    if (losses < 32'd10 || losses > 32'd11)
+      fail($sformatf("ALIGN_LOSSES is %0d, expected 10 or 11", losses));
     expect_register(REG_LANE_STATUS, 32'hFF_FFFF, 32'h00_FFFF, "LANE_STATUS after the errors");
   endtask
 
@@ -2068,6 +2117,162 @@ module bas_tb;
     bad_header[lane] = -1;
   endtask
 
+  // Bounds on the delay from a lane's AM to the release of merge word 63,
+  // from the frames whose release edge was read back. The delay lies above
+  // low and at most at high.
+  task automatic release_delay(int first, int last, int lane, bit checked, output real low, output real high);
+    low  = -1.0e6;
+    high = 1.0e6;
+    for (int f = first; f < last; f++) begin
+      if (!release_known[f] || (checked && !delivered[f]))
+        continue;
+      if (release_seen[f] - am_time[f][lane] - core_period > low)
+        low = release_seen[f] - am_time[f][lane] - core_period;
+      if (release_seen[f] - am_time[f][lane] < high)
+        high = release_seen[f] - am_time[f][lane];
+    end
+  endtask
+
+  // Release edge for a lane AM and a delay after it: the first core edge at
+  // or after their sum
+  function automatic real release_after(real am, real delay);
+    return last_core_edge + $ceil((am + delay - last_core_edge) / core_period) * core_period;
+  endfunction
+
+  // Lane resets placed against the release of merge word 63, from three
+  // cycles before it to two after. The release edge of a delivered frame is
+  // read back from STROBE_MARGIN. That of a coming frame follows from the
+  // lane's AM and a fixed delay, which the frames seen so far bound, and a
+  // reset is placed only in a frame whose release edge those bounds fix. A
+  // reset costs the lane its next frame as well.
+  task automatic tail_resets();
+    int          first;
+    int          lane;
+    int          seq;
+    int          next;
+    int          tries;
+    int          met_before;
+    int          met_at;
+    int          cycles_low;
+    int          cycles_high;
+    int          try_frame  [TAIL_TRIES];
+    real         width      [TAIL_TRIES];
+    real         flush_edge [TAIL_TRIES];
+    real         delay_low;
+    real         delay_high;
+    real         release_first;
+    real         release_last;
+    logic [31:0] margin;
+    logic [31:0] losses_before;
+    logic [31:0] losses_after;
+    string       span;
+    string       outcome;
+    write_ok(REG_CTRL, 32'h0);
+    pulse_strobe();
+    core_cycles(400);
+    read_ok(REG_ALIGN_LOSSES, losses_before);
+    first = first_unsent() + 1;
+    for (int f = first; f < first + TAIL_FRAMES; f++) begin
+      expect_kind[f]   = EXPECT_MAY;
+      release_known[f] = 1'b0;
+    end
+    start_traffic(TAIL_FRAMES, first);
+    while (am_count[first] < LANES)
+      @(posedge core_clk);
+    lane = 0;
+    for (int i = 1; i < LANES; i++)
+      if (am_time[first][i] > am_time[first][lane])
+        lane = i;
+
+    tries = 0;
+    seq   = first;
+    while (tries < TAIL_TRIES && seq < first + TAIL_FRAMES - 2) begin
+      while (am_count[seq] < LANES)
+        @(posedge core_clk);
+      release_delay(first, seq, lane, 1'b0, delay_low, delay_high);
+      release_first = release_after(am_time[seq][lane], delay_low + 0.001);
+      release_last  = release_after(am_time[seq][lane], delay_high);
+      if (release_first == release_last) begin
+        // The core-side flush rises at the third core edge after lane_rst_n falls
+        wait_until(release_last + (TAIL_FIRST + tries - 3 + 0.37) * core_period);
+        lane_rst_n[lane]  = 1'b0;
+        flush_edge[tries] = last_core_edge + 3.0 * core_period;
+        width[tries]      = 1.0 + (7 * tries) % 20;
+        wait_ns(width[tries]);
+        lane_rst_n[lane]  = 1'b1;
+        try_frame[tries]  = seq;
+        expect_kind[seq + 1] = EXPECT_NEVER;
+        tries++;
+        next = seq + 2;
+      end else begin
+        expect_kind[seq] = EXPECT_MUST;
+        next = seq + 1;
+      end
+
+      // The margin is this frame's if its strobe started an unload
+      wait (strobed[seq]);
+      core_cycles(20);
+      if (word_index != 0) begin
+        read_ok(REG_MARGIN, margin);
+        release_seen[seq]  = last_strobe_time - (margin[15:0] + RELEASE_TO_FULL) * core_period;
+        release_known[seq] = 1'b1;
+      end
+      seq = next;
+    end
+    if (tries < TAIL_TRIES)
+      fail($sformatf("only %0d of %0d lane resets could be placed against the release of merge word 63 in %0d frames",
+                     tries, TAIL_TRIES, TAIL_FRAMES));
+    expect_kind[seq] = EXPECT_MUST;
+    strobe_last = seq;
+    last_frame  = seq + 1;
+    drain();
+    check_delivery();
+    check_counters(0, -1, 0);
+    read_ok(REG_ALIGN_LOSSES, losses_after);
+    if (losses_after - losses_before != 32'(tries))
+      fail($sformatf("ALIGN_LOSSES rose by %0d over %0d lane resets, expected %0d",
+                     losses_after - losses_before, tries, tries));
+
+    // Each try is placed again from the frames delivered whole. A flush one
+    // cycle before the release or in its cycle meets the tail.
+    release_delay(first, seq, lane, 1'b1, delay_low, delay_high);
+    if (delay_low >= delay_high)
+      fail("the release edges of the delivered frames fit no fixed delay after the lane's AM");
+    met_before = 0;
+    met_at     = 0;
+    for (int t = 0; t < tries; t++) begin
+      seq = try_frame[t];
+      release_first = release_seen[seq];
+      release_last  = release_seen[seq];
+      if (!release_known[seq] || !delivered[seq]) begin
+        release_first = release_after(am_time[seq][lane], delay_low + 0.001);
+        release_last  = release_after(am_time[seq][lane], delay_high);
+      end
+      cycles_low  = int'((flush_edge[t] - release_last) / core_period);
+      cycles_high = int'((flush_edge[t] - release_first) / core_period);
+      if (cycles_low != TAIL_FIRST + t || cycles_high != TAIL_FIRST + t)
+        fail($sformatf("lane reset %0d flushed at %0d to %0d cycles from the release of merge word 63 of frame %0d, aimed at %0d",
+                       t, cycles_low, cycles_high, seq, TAIL_FIRST + t));
+      if (cycles_low == -1 && cycles_high == -1)
+        met_before++;
+      if (cycles_low == 0 && cycles_high == 0)
+        met_at++;
+      span = $sformatf("%0d", cycles_low);
+      if (cycles_high != cycles_low)
+        span = $sformatf("%0d to %0d", cycles_low, cycles_high);
+      outcome = "not delivered";
+      if (delivered[seq])
+        outcome = "delivered";
+      $display("NOTE frame %0d: lane %0d reset %0.0f ns wide, flush at %s cycles from the release of merge word 63, %s",
+               seq, lane, width[t], span, outcome);
+    end
+    $display("NOTE %0d lane resets flushed one cycle before the release of merge word 63 and %0d in its cycle",
+             met_before, met_at);
+    if (met_before == 0 || met_at == 0)
+      fail($sformatf("the lane resets missed the tail of the frame: %0d flushed one cycle before the release of merge word 63, %0d in its cycle",
+                     met_before, met_at));
+  endtask
+
   task automatic run_reset_lane();
     int          first;
     logic [23:0] seen_high;
@@ -2097,6 +2302,7 @@ module bas_tb;
     drain();
     check_delivery();
     check_counters(0, 3, 0);
+    tail_resets();
 
     // Lanes reset one after another and held, then idle blocks only
     for (int i = 0; i < LANES; i++) begin
@@ -2247,6 +2453,67 @@ module bas_tb;
     if (frames_seen < 6)
       fail($sformatf("only %0d frames delivered over 8 enables", frames_seen));
     check_counters(-1, -1, 0);
+    align_at_marker();
+  endtask
+
+  // Enables stepped by one core cycle a try, so that one align pulse falls
+  // in the cycle in which lane 5 takes the marker of the next frame. Each
+  // try aligns on frame m, the next frame must be delivered, and the enable
+  // is cleared while the frame after is released. The APB clock runs at the
+  // core clock's period, so an enable written one nanosecond later reaches
+  // the core exactly one cycle later.
+  task automatic align_at_marker();
+    int    first;
+    int    seq;
+    int    lost_from;
+    string outcome;
+    first = first_unsent() + 1;
+    pause_ns     = frame_period * $ceil(($realtime + 500.0 - frame_avail(first)) / frame_period);
+    pause_frame  = first;
+    skew_switch  = first;
+    strobe_first = first;
+    strobe_last  = first + 3 * ALIGN_TRIES - 1;
+    last_frame   = strobe_last + 1;
+    for (int t = 0; t < ALIGN_TRIES; t++) begin
+      expect_kind[first + 3 * t]     = EXPECT_MAY;
+      expect_kind[first + 3 * t + 1] = EXPECT_MUST;
+      expect_kind[first + 3 * t + 2] = EXPECT_MAY;
+    end
+    strobes_done = 1'b0;
+    strobe_run   = 1'b1;
+    apb_period   = core_period;
+    for (int t = 0; t < ALIGN_TRIES; t++) begin
+      seq = first + 3 * t;
+      while (am_count[seq] < LANES)
+        @(posedge core_clk);
+      wait_until(am_time[seq][5] + frame_period + ALIGN_FROM + t * core_period);
+      write_ok(REG_CTRL, 32'h1);
+      enable_time = $realtime;
+      wait_until(am_time[seq][5] + 2.0 * frame_period + 250.0);
+      write_ok(REG_CTRL, 32'h0);
+    end
+    apb_period = 10.0;
+    drain();
+    check_delivery();
+    check_counters(-1, -1, 0);
+
+    // Frame m is lost once lane 5's next marker is seen at the word 0
+    // check, shortly before the align meets the marker's cycle, so the tries
+    // must start before the first loss and go on well past it
+    lost_from = ALIGN_TRIES;
+    for (int t = 0; t < ALIGN_TRIES; t++) begin
+      seq = first + 3 * t;
+      outcome = "delivered";
+      if (!delivered[seq])
+        outcome = "not delivered";
+      if (!delivered[seq] && lost_from == ALIGN_TRIES)
+        lost_from = t;
+      $display("NOTE frame %0d: enable written %0.0f ns after lane 5's AM of frame %0d, %s",
+               seq, ALIGN_FROM + t * core_period, seq + 1, outcome);
+    end
+    if (lost_from == 0 || ALIGN_TRIES - lost_from < 3)
+      fail($sformatf("the enables do not reach across lane 5's marker: the aligned frame is lost from try %0d of %0d",
+                     lost_from, ALIGN_TRIES));
   endtask
 
   // ==============================================================

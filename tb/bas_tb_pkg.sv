@@ -64,6 +64,7 @@ package bas_tb_pkg;
   localparam int FAULT_NO_IDLE   = 8;
   localparam int FAULT_ONE_IDLE  = 9;
   localparam int FAULT_GAP_CRC   = 10;
+  localparam int FAULT_CTRL_SYNC = 11;
 
   localparam int EXPECT_MAY   = 0;
   localparam int EXPECT_MUST  = 1;

@@ -131,6 +131,7 @@ module bas_lane
   logic [127:0] frame_word;
   logic         frame_start;
   logic         frame_last;
+  logic         frame_loss;
   logic [31:0]  frame_crc;
   logic         frame_valid;
   logic         am_lock;
@@ -165,12 +166,14 @@ module bas_lane
     .entry_word_q  (frame_word),
     .entry_start_q (frame_start),
     .entry_last_q  (frame_last),
+    .entry_loss_q  (frame_loss),
     .entry_crc_q   (frame_crc),
     .entry_valid_q (frame_valid),
     .am_lock_q     (am_lock)
   );
 
   logic [ENTRY_LOSS-1:0]  lane_entry;
+  logic                   lane_entry_loss;
   logic                   lane_entry_valid;
 
   pcs_crc_check u_crc_check (
@@ -179,9 +182,11 @@ module bas_lane
     .entry_word  (frame_word),
     .entry_start (frame_start),
     .entry_last  (frame_last),
+    .entry_loss  (frame_loss),
     .entry_crc   (frame_crc),
     .entry_valid (frame_valid),
     .eb_entry_q  (lane_entry),
+    .eb_loss_q   (lane_entry_loss),
     .eb_valid_q  (lane_entry_valid)
   );
 
@@ -199,6 +204,7 @@ module bas_lane
     .lane_clk   (lane_clk),
     .lane_rst_n (eb_lane_rst_n),
     .wr_data    (lane_entry),
+    .wr_loss    (lane_entry_loss),
     .wr_valid   (lane_entry_valid),
     .core_clk   (core_clk),
     .core_flush (core_clear),

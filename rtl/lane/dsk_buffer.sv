@@ -123,6 +123,7 @@ module dsk_buffer
   logic [6:0] since_start_q;
   logic       read;
   logic [6:0] since_start_next;
+  logic [6:0] since_align;
   logic [6:0] older_occupancy;
   logic [6:0] occupancy_next;
   logic [5:0] rd_addr_next;
@@ -130,17 +131,14 @@ module dsk_buffer
   // A read in the cycle of an align is ignored
   assign read = dsk_rd_en && dsk_word_avail && !dsk_align;
 
-  always_comb begin
-    if (write_start) begin
-      since_start_next = '0;
-    end else if (write_word && since_start_q != 7'd127) begin
-      since_start_next = since_start_q + 7'd1;
-    end else begin
-      since_start_next = since_start_q;
-    end
-  end
+  // An align takes the starts recorded before its edge: a marker taken in
+  // the cycle of an align is recorded after it. since_align is the count
+  // of words written since the latest of those starts, this cycle's write
+  // included (a marker cycle writes no word).
+  assign since_align      = (write_word && since_start_q != 7'd127) ? since_start_q + 7'd1 : since_start_q;
+  assign since_start_next = write_start ? 7'd0 : since_align;
 
-  assign older_occupancy = since_start_next[6] ? 7'd127 : since_start_next + 7'd64;
+  assign older_occupancy = since_align[6] ? 7'd127 : since_align + 7'd64;
 
   logic [6:0] occupancy_hold;
   logic [6:0] occupancy_read;
@@ -188,11 +186,11 @@ module dsk_buffer
   logic start_read;
   logic start_hold;
 
-  assign over_latest  = since_start_next > 7'd64 || write_loss;
+  assign over_latest  = since_align > 7'd64 || write_loss;
   assign over_older   = older_occupancy > 7'd64 || write_loss;
   assign over_read    = occupancy_read > 7'd64 || write_loss;
   assign over_hold    = occupancy_hold > 7'd64 || write_loss;
-  assign avail_latest = since_start_next != 7'd0;
+  assign avail_latest = since_align != 7'd0;
   assign avail_older  = older_occupancy != 7'd0;
   assign avail_read   = occupancy_read != 7'd0;
   assign avail_hold   = occupancy_hold != 7'd0;
@@ -224,7 +222,7 @@ module dsk_buffer
 
   logic [OUTCOME_WIDTH-1:0] outcome_next;
 
-  assign outcome_latest = {since_start_next, latest_addr_q, over_latest, avail_latest, start_latest};
+  assign outcome_latest = {since_align, latest_addr_q, over_latest, avail_latest, start_latest};
   assign outcome_older  = {older_occupancy, older_addr_q, over_older, avail_older, start_older};
   assign outcome_miss   = {occupancy_hold, rd_addr_q, 1'b1, avail_hold, start_hold};
   assign outcome_read   = {occupancy_read, rd_addr_inc, overflow_q || over_read, avail_read, start_read};

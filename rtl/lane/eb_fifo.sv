@@ -11,6 +11,7 @@ module eb_fifo
   input  logic             lane_clk,
   input  logic             lane_rst_n,
   input  logic [WIDTH-2:0] wr_data,
+  input  logic             wr_loss,
   input  logic             wr_valid,
   input  logic             core_clk,
   input  logic             core_flush,
@@ -78,7 +79,8 @@ module eb_fifo
     end
   end
 
-  // Loss flag for the next entry written
+  // Loss flag for the next entry written. An entry may also come with the
+  // flag from the lane side (wr_loss), after a frame was cut.
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
       loss_q <= 1'b0;
@@ -102,7 +104,7 @@ module eb_fifo
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= {loss_q, wr_data};
+      entry_q <= {loss_q || wr_loss, wr_data};
     end
 
     assign entry[e] = entry_q;

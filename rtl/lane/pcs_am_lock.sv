@@ -13,6 +13,7 @@ module pcs_am_lock
   output logic [127:0] entry_word_q,
   output logic         entry_start_q,
   output logic         entry_last_q,
+  output logic         entry_loss_q,
   output logic [31:0]  entry_crc_q,
   output logic         entry_valid_q,
   output logic         am_lock_q
@@ -27,6 +28,7 @@ module pcs_am_lock
   logic [2:0]  state_q;
   logic [6:0]  count_q;
   logic [63:0] half_q;
+  logic        cut_q;
 
   // ================================================================
   // Block classes
@@ -74,7 +76,12 @@ module pcs_am_lock
   logic         load_last;
   logic         crc_load;
   logic [31:0]  crc_field;
+  logic         cut_next;
+  logic         load_loss;
 
+  // A loss of AM lock inside a frame, from its AM to its CRC block, cuts
+  // the frame. The next entry, which is always a marker, then carries the
+  // loss flag, so that the deskew buffer forgets the cut frame's start.
   always_comb begin
     state_next = state_q;
     count_next = count_q;
@@ -84,11 +91,16 @@ module pcs_am_lock
     load_word  = '0;
     load_start = 1'b0;
     load_last  = 1'b0;
+    load_loss  = 1'b0;
     crc_load   = 1'b0;
     crc_field  = '0;
+    cut_next   = cut_q;
 
     if (block_valid && !lock) begin
       state_next = ST_SEARCH;
+      if (state_q == ST_DATA || state_q == ST_CRC) begin
+        cut_next = 1'b1;
+      end
     end else if (block_valid) begin
       for (int b = 0; b < 2; b++) begin
         case (state_next)
@@ -100,6 +112,8 @@ module pcs_am_lock
               emit       = 1'b1;
               load_word  = marker_word[b];
               load_start = 1'b1;
+              load_loss  = cut_next;
+              cut_next   = 1'b0;
             end else if (state_next == ST_IDLE && !is_idle[b]) begin
               state_next = ST_SEARCH;
             end
@@ -108,6 +122,7 @@ module pcs_am_lock
           ST_DATA: begin
             if (!is_data[b]) begin
               state_next = ST_SEARCH;
+              cut_next   = 1'b1;
             end else if ((count_next & 7'd1) == 7'd0) begin
               half_next  = payload[b];
               count_next = count_next + 7'd1;
@@ -132,6 +147,7 @@ module pcs_am_lock
               crc_field  = crc_value[b];
             end else begin
               state_next = ST_SEARCH;
+              cut_next   = 1'b1;
             end
           end
 
@@ -151,10 +167,12 @@ module pcs_am_lock
     if (!rst_n) begin
       state_q   <= ST_SEARCH;
       count_q   <= 7'd0;
+      cut_q     <= 1'b0;
       am_lock_q <= 1'b0;
     end else begin
       state_q   <= state_next;
       count_q   <= count_next;
+      cut_q     <= cut_next;
       am_lock_q <= state_next != ST_SEARCH;
     end
   end
@@ -173,6 +191,7 @@ module pcs_am_lock
       entry_word_q  <= load_word;
       entry_start_q <= load_start;
       entry_last_q  <= load_last;
+      entry_loss_q  <= load_loss;
     end
     if (crc_load) begin
       entry_crc_q <= crc_field;

@@ -10,9 +10,11 @@ module pcs_crc_check
   input  logic [127:0]           entry_word,
   input  logic                   entry_start,
   input  logic                   entry_last,
+  input  logic                   entry_loss,
   input  logic [31:0]            entry_crc,
   input  logic                   entry_valid,
   output logic [ENTRY_LOSS-1:0]  eb_entry_q,
+  output logic                   eb_loss_q,
   output logic                   eb_valid_q
 );
 
@@ -84,6 +86,7 @@ module pcs_crc_check
     eb_entry_q[ENTRY_START]   <= entry_start;
     eb_entry_q[ENTRY_VERDICT] <= entry_last;
     eb_entry_q[ENTRY_CRC_OK]  <= entry_last && crc_ok;
+    eb_loss_q                 <= entry_loss;
   end
 
   always_ff @(posedge clk) begin

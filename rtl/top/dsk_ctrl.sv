@@ -137,6 +137,7 @@ module dsk_ctrl
   logic [15:0] excluded_num_q;
   logic        excluded_valid_q;
   logic        discard_pending_q;
+  logic        tail_q;
 
   // A read or an align reaches the status inputs of this block within
   // three cycles, so releases and overflow checks wait for since_q to
@@ -174,6 +175,7 @@ module dsk_ctrl
       excluded_num_q    <= '0;
       excluded_valid_q  <= 1'b0;
       discard_pending_q <= 1'b0;
+      tail_q            <= 1'b0;
       dsk_align         <= 1'b0;
       dsk_align_lsb     <= 1'b0;
       dsk_rd_en         <= 1'b0;
@@ -205,7 +207,18 @@ module dsk_ctrl
         word_q <= word_q + 6'd1;
       end
 
-      if (leave && word_q != 6'd0) begin
+      // A partition ignores a read that it takes during a flush, and the
+      // flush reaches flush_q here by the cycle after that read is taken.
+      // The frame is therefore whole only once the tail has passed, two
+      // cycles after the release of merge word 63; until then a leave
+      // discards it.
+      if (release_word && word_q == 6'd63) begin
+        tail_q <= 1'b1;
+      end else if (leave || since_q != 2'd0) begin
+        tail_q <= 1'b0;
+      end
+
+      if (leave && (word_q != 6'd0 || tail_q)) begin
         discard_pending_q <= 1'b1;
       end else if (map_tag_discard) begin
         discard_pending_q <= 1'b0;
@@ -230,8 +243,9 @@ module dsk_ctrl
 
   // Slice k of a merge word reads its map entry k cycles after the
   // release, so the entry reaches the crossbar beside its data. A discard
-  // goes down the same tag stream, behind the last slice of its frame.
-  assign slice_next      = map_tag.valid && map_tag.group[1:0] != 2'd3;
+  // goes down the same tag stream in place of the next slice, so a frame
+  // left in its tail never shows the bank its group 255.
+  assign slice_next      = map_tag.valid && map_tag.group[1:0] != 2'd3 && !discard_pending_q;
   assign map_tag_discard = !release_word && !slice_next && discard_pending_q;
   assign commit_slot     = !release_word && !slice_next && !discard_pending_q
                            && commit_request && !map_write;

@@ -32,6 +32,7 @@ module tb_gray_code #(
     .lane_clk   (lane_clk),
     .lane_rst_n (lane_rst_n),
     .wr_data    ('0),
+    .wr_loss    (1'b0),
     .wr_valid   (wr_valid),
     .core_clk   (core_clk),
     .core_flush (core_flush),

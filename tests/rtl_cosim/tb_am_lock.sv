@@ -32,12 +32,14 @@ module tb_am_lock;
   logic [127:0] rtl_word;
   logic         rtl_start;
   logic         rtl_last;
+  logic         rtl_loss;
   logic [31:0]  rtl_crc;
   logic         rtl_valid;
   logic         rtl_lock;
   logic [127:0] netlist_word;
   logic         netlist_start;
   logic         netlist_last;
+  logic         netlist_loss;
   logic [31:0]  netlist_crc;
   logic         netlist_valid;
   logic         netlist_lock;
@@ -51,6 +53,7 @@ module tb_am_lock;
     .entry_word_q  (rtl_word),
     .entry_start_q (rtl_start),
     .entry_last_q  (rtl_last),
+    .entry_loss_q  (rtl_loss),
     .entry_crc_q   (rtl_crc),
     .entry_valid_q (rtl_valid),
     .am_lock_q     (rtl_lock)
@@ -65,6 +68,7 @@ module tb_am_lock;
     .entry_word_q  (netlist_word),
     .entry_start_q (netlist_start),
     .entry_last_q  (netlist_last),
+    .entry_loss_q  (netlist_loss),
     .entry_crc_q   (netlist_crc),
     .entry_valid_q (netlist_valid),
     .am_lock_q     (netlist_lock),
@@ -233,6 +237,7 @@ module tb_am_lock;
   int mismatches    = 0;
   int locked_cycles = 0;
   int markers       = 0;
+  int loss_markers  = 0;
   int words         = 0;
   int crc_entries   = 0;
 
@@ -246,10 +251,11 @@ module tb_am_lock;
   always @(negedge clk) begin
     if (checking) begin
       cycles++;
-      compares += 6;
+      compares += 7;
       if (differ(rtl_word, netlist_word)) report("entry_word_q", rtl_word, netlist_word);
       if (differ(128'(rtl_start), 128'(netlist_start))) report("entry_start_q", 128'(rtl_start), 128'(netlist_start));
       if (differ(128'(rtl_last), 128'(netlist_last))) report("entry_last_q", 128'(rtl_last), 128'(netlist_last));
+      if (differ(128'(rtl_loss), 128'(netlist_loss))) report("entry_loss_q", 128'(rtl_loss), 128'(netlist_loss));
       if (differ(128'(rtl_crc), 128'(netlist_crc))) report("entry_crc_q", 128'(rtl_crc), 128'(netlist_crc));
       if (differ(128'(rtl_valid), 128'(netlist_valid))) report("entry_valid_q", 128'(rtl_valid), 128'(netlist_valid));
       if (differ(128'(rtl_lock), 128'(netlist_lock))) report("am_lock_q", 128'(rtl_lock), 128'(netlist_lock));
@@ -259,6 +265,9 @@ module tb_am_lock;
       if (rtl_valid === 1'b1) begin
         if (rtl_start === 1'b1) begin
           markers++;
+          if (rtl_loss === 1'b1) begin
+            loss_markers++;
+          end
         end else if (rtl_last === 1'b1) begin
           crc_entries++;
         end else begin
@@ -282,16 +291,18 @@ module tb_am_lock;
     checking = 1'b0;
 
     $display("pcs_am_lock: cycles %0d, compares %0d of %0d planned, mismatches %0d",
-             cycles, compares, 6 * CYCLES, mismatches);
-    $display("pcs_am_lock: locked %0d cycles (%0d%%), %0d markers, %0d words, %0d words 63 with their CRC",
-             locked_cycles, 100 * locked_cycles / cycles, markers, words, crc_entries);
+             cycles, compares, 7 * CYCLES, mismatches);
+    $display("pcs_am_lock: locked %0d cycles (%0d%%), %0d markers, %0d of them after a cut frame, %0d words, %0d words 63 with their CRC",
+             locked_cycles, 100 * locked_cycles / cycles, markers, loss_markers, words, crc_entries);
     $display("pcs_am_lock: %0d frames with a fault, %0d block lock drops, %0d resets", faults, lock_drops, resets);
     if (mismatches != 0) begin
       $display("RESULT FAIL: %0d mismatches", mismatches);
-    end else if (compares < 6 * CYCLES) begin
-      $display("RESULT FAIL: %0d compares, %0d planned", compares, 6 * CYCLES);
+    end else if (compares < 7 * CYCLES) begin
+      $display("RESULT FAIL: %0d compares, %0d planned", compares, 7 * CYCLES);
     end else if (2 * locked_cycles < cycles || crc_entries < 100) begin
       $display("RESULT FAIL: the stream was locked for too few cycles or frames");
+    end else if (loss_markers == 0) begin
+      $display("RESULT FAIL: no marker carried the loss flag of a cut frame");
     end else begin
       $display("RESULT PASS");
     end

@@ -58,6 +58,7 @@ module tb_eb_fifo;
   logic                   lane_rst_n = 1'b0;
   logic                   core_flush = 1'b1;
   logic [WIDTH-2:0]       wr_data    = '0;
+  logic                   wr_loss    = 1'b0;
   logic                   wr_valid   = 1'b0;
   logic [SCAN_INPUTS+31:0] scan_random = '0;
   logic [WIDTH-1:0]       rtl_data;
@@ -72,6 +73,7 @@ module tb_eb_fifo;
     .lane_clk   (lane_clk),
     .lane_rst_n (lane_rst_n),
     .wr_data    (wr_data),
+    .wr_loss    (wr_loss),
     .wr_valid   (wr_valid),
     .core_clk   (core_clk),
     .core_flush (core_flush),
@@ -84,6 +86,7 @@ module tb_eb_fifo;
     .lane_clk   (lane_clk),
     .lane_rst_n (lane_rst_n),
     .wr_data    (wr_data),
+    .wr_loss    (wr_loss),
     .wr_valid   (wr_valid),
     .core_clk   (core_clk),
     .core_flush (core_flush),
@@ -106,10 +109,13 @@ module tb_eb_fifo;
   // Lane-side traffic
   // ================================================================
 
-  // Scan inputs get random values, which the functional mode must ignore
+  // Scan inputs get random values, which the functional mode must ignore.
+  // The loss flag from the lane side comes with one entry in 16, so that
+  // the flag left by a drop still shows on most entries.
   always @(posedge lane_clk) begin
     #(DRIVE_DELAY);
     wr_valid <= ($unsigned($random(seed)) % 8) != 0;
+    wr_loss  <= ($unsigned($random(seed)) % 16) == 0;
     for (int i = 0; i < WIDTH - 1; i += 32) begin
       wr_data[i +: 32] <= $random(seed);
     end
