@@ -90,6 +90,7 @@ module bas_lane_tb;
   logic [15:0] tx_number;
   int          tx_block;
   int          idle_count;
+  int          gap_blocks;
   logic [63:0] junk_state;
 
   // Frame and index of the last PHY word sent, idle words counted on
@@ -103,6 +104,41 @@ module bas_lane_tb;
   int          hold_word;
   bit          holding;
   int          allow;
+
+  // Block cut_block (1 to 129) of frame cut_number goes out as an idle
+  // block, which cuts the frame
+  bit          cut_armed;
+  logic [15:0] cut_number;
+  int          cut_block;
+
+  // Idle block gap_block (1 to gap_blocks) before the AM of frame
+  // gap_number goes out as a data block
+  bit          gap_armed;
+  logic [15:0] gap_number;
+  int          gap_block;
+
+  // What the transmitter sends: frames, words of all zeros, or words of an
+  // idle block and an AM
+  localparam int TX_FRAMES  = 0;
+  localparam int TX_ZEROS   = 1;
+  localparam int TX_MARKERS = 2;
+  int          tx_mode;
+  int          tx_words;
+
+  // Time at which sts_block_lock was last seen rising, and whether the
+  // order of the two locks is watched
+  bit          watch_locks;
+  realtime     block_lock_ns;
+  logic        block_lock_was;
+  logic        am_lock_was;
+
+  // Core edges since the start, the edge from which dsk_start_num showed
+  // start_seen, and the edge at which the latest AM went out
+  int          core_edges;
+  int          start_edge;
+  logic [15:0] start_seen;
+  int          am_edge;
+  logic [15:0] am_number;
 
   // ==============================================================
   // Reporting
@@ -154,13 +190,18 @@ module bas_lane_tb;
   // Lane transmitter
   // ==============================================================
 
-  // Frames back to back with two idle blocks between them, so every AM
-  // starts a PHY word. PHY word w of a frame carries blocks 2w and 2w+1:
-  // word 0 makes the marker entry and word w (1 to 64) lane word w-1.
+  // Frames with gap_blocks idle blocks between them, an even number, so
+  // every AM starts a PHY word. PHY word w of a frame carries blocks 2w and
+  // 2w+1: word 0 makes the marker entry and word w (1 to 64) lane word w-1.
   task automatic next_block(output logic [1:0] header, output logic [63:0] payload);
     logic [127:0] word;
+    logic [15:0]  number;
+    int           block;
+    number = tx_number;
+    block  = -1;
     if (tx_block < 0) begin
-      if (idle_count >= 2) begin
+      if (idle_count >= gap_blocks) begin
+        block    = 0;
         tx_block = 0;
         header   = SYNC_CONTROL;
         payload  = am_payload(LANE_NUMBER, tx_number);
@@ -169,9 +210,15 @@ module bas_lane_tb;
         header  = SYNC_CONTROL;
         payload = idle_payload();
         idle_count++;
+        if (gap_armed && number == gap_number && idle_count == gap_block) begin
+          header    = SYNC_DATA;
+          payload   = data_half(number, 200);
+          gap_armed = 1'b0;
+        end
       end
     end else begin
       tx_block++;
+      block = tx_block;
       if (tx_block <= 128) begin
         word    = data_word(tx_number, (tx_block - 1) / 2);
         header  = SYNC_DATA;
@@ -184,6 +231,12 @@ module bas_lane_tb;
         idle_count = 0;
         tx_number++;
       end
+    end
+
+    if (cut_armed && number == cut_number && block == cut_block) begin
+      header    = SYNC_CONTROL;
+      payload   = idle_payload();
+      cut_armed = 1'b0;
     end
   endtask
 
@@ -207,12 +260,28 @@ module bas_lane_tb;
       junk_state = next_random(junk_state);
       rx_valid <= 1'b0;
       rx_data  <= {junk_state[3:0], junk_state, ~junk_state};
+    end else if (tx_mode == TX_ZEROS) begin
+      tx_words++;
+      rx_valid <= 1'b1;
+      rx_data  <= '0;
+    end else if (tx_mode == TX_MARKERS) begin
+      tx_words++;
+      for (int slot = 0; slot < 2; slot++) begin
+        payload   = slot == 0 ? idle_payload() : am_payload(LANE_NUMBER, tx_number);
+        line      = scramble(scrambler, payload);
+        scrambler = scrambler_after(line);
+        word[66 * slot +: 66] = {line, SYNC_CONTROL};
+      end
+      rx_valid <= 1'b1;
+      rx_data  <= word;
     end else begin
       if (holding)
         allow--;
-      if (tx_block < 0 && idle_count >= 2) begin
+      if (tx_block < 0 && idle_count >= gap_blocks) begin
         sent_frame = tx_number;
         sent_index = 0;
+        am_edge    = core_edges;
+        am_number  = tx_number;
       end else begin
         sent_index++;
       end
@@ -272,6 +341,26 @@ module bas_lane_tb;
       if (core_clk || !core_hold)
         core_clk = ~core_clk;
     end
+  end
+
+  always @(posedge core_clk)
+    core_edges++;
+
+  // AM lock rises two lane edges after block lock at the earliest, through
+  // the descrambler's lock register and its own, and the two cross through
+  // equal synchronizers. A lead of one lane period leaves room for the
+  // phase of the core clock.
+  always @(posedge core_clk) begin
+    if (watch_locks) begin
+      if (sts_block_lock === 1'b1 && block_lock_was !== 1'b1)
+        block_lock_ns = $realtime;
+      if (sts_am_lock === 1'b1 && am_lock_was !== 1'b1
+          && (sts_block_lock !== 1'b1 || $realtime - block_lock_ns < LANE_PERIOD))
+        fail($sformatf("sts_am_lock rose with sts_block_lock %b, high for %0.3f ns",
+                       sts_block_lock, sts_block_lock === 1'b1 ? $realtime - block_lock_ns : 0.0));
+    end
+    block_lock_was = sts_block_lock;
+    am_lock_was    = sts_am_lock;
   end
 
   // The lane side takes about six lane cycles and the crossing about
@@ -634,6 +723,264 @@ module bas_lane_tb;
     end
   endtask
 
+  // One core edge, with the outputs looked at a tenth of a period after it
+  task automatic next_edge();
+    @(posedge core_clk);
+    #(0.1 * core_period);
+    if (dsk_start_num !== start_seen) begin
+      start_seen = dsk_start_num;
+      start_edge = core_edges;
+    end
+  endtask
+
+  // Frames of 70 PHY words and no reads. An align to frame n is placed
+  // edge by edge around the edge that takes the marker of n+1, once n's 64
+  // words are written. At that edge and on either side of it, the lane
+  // must end at n's start with 64 words and overflow at the next write.
+  task automatic run_align_marker();
+    logic [15:0] number;
+    int          latency;
+    int          target;
+    int          align_edge;
+    int          offset;
+    int          waited;
+    logic [4:0]  hit;
+    logic        overflow;
+    logic        avail;
+    logic        at_start;
+    string       side;
+    string       edges;
+    string       name;
+
+    // Edges from the AM's PHY word to the edge that takes its marker. It
+    // moves with the phase of the two clocks, so every try measures it
+    // again for the next.
+    number     = dsk_start_num;
+    start_seen = number;
+    while (start_seen === number)
+      next_edge();
+    if (am_number !== start_seen)
+      fail($sformatf("bench timing: start %h recorded with the AM of %h the latest sent", start_seen, am_number));
+    latency = start_edge - am_edge;
+
+    // One align a frame, aimed at the first edge not yet met from two
+    // before the marker's edge to two after it, until all five are met
+    hit = '0;
+    for (int t = 0; t < 16 && hit != '1; t++) begin
+      target = -2;
+      while (hit[target + 2])
+        target++;
+      number     = dsk_start_num;
+      start_seen = number;
+      wait (am_number === number + 16'd1);
+      align_edge = am_edge + latency + target;
+
+      next_edge();
+      if (core_edges >= align_edge)
+        fail($sformatf("bench timing: edge %0d for the align is past", align_edge));
+      while (core_edges < align_edge - 1)
+        next_edge();
+      dsk_align     = 1'b1;
+      dsk_align_lsb = number[0];
+      next_edge();
+      align_edge    = core_edges;
+      dsk_align     = 1'b0;
+      dsk_align_lsb = 1'b0;
+      next_edge();
+      overflow = sts_overflow;
+      avail    = dsk_word_avail;
+      at_start = dsk_at_start;
+
+      waited = 0;
+      while (sts_overflow !== 1'b1 && waited < 20) begin
+        next_edge();
+        waited++;
+      end
+
+      // The marker's edge is known once word 0 of n+1 has come. That word
+      // is written about five edges after the marker, so an align more than
+      // two edges after the marker is not judged.
+      if (start_seen !== number + 16'd1) begin
+        fail($sformatf("marker of frame %h not taken 20 cycles after the align", number + 16'd1));
+        continue;
+      end
+      latency = start_edge - am_edge;
+      offset  = align_edge - start_edge;
+      if (offset > 2)
+        continue;
+      side  = "after";
+      edges = "edges";
+      if (offset < 0)
+        side = "before";
+      if (offset * offset == 1)
+        edges = "edge";
+      if (offset == 0)
+        name = $sformatf("align to frame %h at the edge that takes the marker of %h", number, number + 16'd1);
+      else
+        name = $sformatf("align to frame %h %0d %s %s the one that takes the marker of %h", number,
+                         offset < 0 ? -offset : offset, edges, side, number + 16'd1);
+      if (overflow !== 1'b0 || avail !== 1'b1 || at_start !== 1'b1)
+        fail($sformatf("%s: sts_overflow %b, dsk_word_avail %b, dsk_at_start %b, expected 0 1 1",
+                       name, overflow, avail, at_start));
+      if (sts_overflow !== 1'b1 || dsk_word_avail !== 1'b1)
+        fail($sformatf("%s: sts_overflow %b, dsk_word_avail %b after the next word written, expected 1 1",
+                       name, sts_overflow, dsk_word_avail));
+      if (offset >= -2)
+        hit[offset + 2] = 1'b1;
+    end
+    if (hit != '1)
+      fail($sformatf("aligns 2 edges after the marker's edge down to 2 before it: hit %b, expected 11111", hit));
+  endtask
+
+  // Block cut_block of the next frame goes out as an idle block, so the
+  // frame is cut after `words` lane words. The marker of the frame after it
+  // carries the loss flag and is then the only start. The lane is held
+  // between steps, so every occupancy is known.
+  task automatic cut_frame(int block, int words, string name);
+    logic [15:0] number;
+    number     = next_frame();
+    cut_number = number;
+    cut_block  = block;
+    cut_armed  = 1'b1;
+
+    hold_at(number, 0);
+    settle();
+    expect_start(number, {"start of the frame to be cut, ", name});
+    align_and_check(number[0], 1'b0, 1'b0, 1'b1, {"align to the frame to be cut, ", name});
+    release_hold();
+
+    // The cut itself sets nothing, the next marker does
+    hold_at(number, 64);
+    settle();
+    expect_start(number, {"after the cut, ", name});
+    check_outputs(1'b0, 1'b1, 1'b1, {"after the cut, ", name});
+    release_hold();
+
+    hold_at(number + 16'd1, 0);
+    settle();
+    expect_start(number + 16'd1, {"marker after the cut, ", name});
+    check_outputs(1'b1, 1'b1, 1'b0, {"marker after the cut, ", name});
+    if (sts_am_lock !== 1'b1)
+      fail({"no AM lock at the marker after the cut, ", name});
+
+    // The cut frame's start is gone, and the pointer stays at it with the
+    // frame's words up to the cut
+    align_and_check(number[0], 1'b1, 1'b1, 1'b0, {"align to the cut frame, ", name});
+    read_words(number, 0, words);
+    core_cycles(2);
+    check_outputs(1'b1, 1'b0, 1'b1, {"after reading the words of the cut frame, ", name});
+
+    send_words(8);
+    settle();
+    expect_start(number + 16'd1, {"8 words after the cut, ", name});
+    align_and_check(~number[0], 1'b0, 1'b1, 1'b1, {"align to the frame after the cut, 8 words into it, ", name});
+    read_words(number + 16'd1, 0, 8);
+    core_cycles(2);
+    check_outputs(1'b0, 1'b0, 1'b0, {"after reading 8 words of the frame after the cut, ", name});
+    release_hold();
+  endtask
+
+  task automatic run_cut();
+    cut_frame(43, 21, "idle block in place of data block 43");
+    cut_frame(129, 63, "idle block in place of the CRC block");
+  endtask
+
+  task automatic send_mode(int mode, int words);
+    @(posedge lane_clk);
+    tx_words = 0;
+    tx_mode  = mode;
+    wait (tx_words >= words);
+  endtask
+
+  // Idle block `block` before the next frame goes out as a data block,
+  // which drops the AM lock until the frame's AM. That AM is taken with no
+  // loss flag, so the frame before stays recorded. The lane is held after
+  // the marker, as hold_at does, while sts_am_lock is watched.
+  task automatic gap_fault(int block, string name);
+    logic [15:0] number;
+    bit          am_lock_low;
+    int          waited;
+    number      = next_frame();
+    gap_number  = number;
+    gap_block   = block;
+    gap_armed   = 1'b1;
+    hold_number = number;
+    hold_word   = 1;
+    hold_armed  = 1'b1;
+    am_lock_low = 1'b0;
+    waited      = 0;
+    while (!holding || waited < 100) begin
+      @(posedge core_clk);
+      if (sts_am_lock !== 1'b1)
+        am_lock_low = 1'b1;
+      if (holding)
+        waited++;
+    end
+    expect_start(number, {"frame after ", name});
+    if (!am_lock_low)
+      fail({"sts_am_lock stayed high across ", name});
+    if (sts_am_lock !== 1'b1)
+      fail({"no AM lock at the frame after ", name});
+    align_and_check(~number[0], 1'b0, 1'b1, 1'b1, {"align to the frame before ", name});
+    release_hold();
+  endtask
+
+  // Frames with four idle blocks between them. Data blocks between frames,
+  // then a block lock loss and a re-lock with an AM in every word of the
+  // search.
+  task automatic run_relock();
+    logic [15:0] number;
+    int          waited;
+
+    // The two blocks of a PHY word are examined in turn, so the data block
+    // goes first after an idle block of the same word, then at the start of
+    // a word entered between frames
+    gap_fault(2, "a data block after an idle block in its PHY word");
+    gap_fault(3, "a data block starting a PHY word between frames");
+
+    // Words of zeros end the block lock mid-frame, and every further one
+    // slips the offset, since a word of zeros fails at every offset. The
+    // frame is abandoned and the search then sees an idle block and an AM
+    // in every word, so AMs fall in the 32 words that declare the lock.
+    number = next_frame();
+    while (tx_number !== number || tx_block < 20)
+      @(posedge lane_clk);
+    send_mode(TX_ZEROS, 20);
+    if (sts_block_lock !== 1'b0)
+      fail("sts_block_lock high after 20 words of zeros");
+    if (sts_am_lock !== 1'b0)
+      fail("sts_am_lock high after 20 words of zeros");
+    tx_number++;
+    tx_block   = -1;
+    idle_count = 0;
+    send_mode(TX_MARKERS, 1);
+    waited = 0;
+    while (sts_block_lock !== 1'b1 && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (sts_block_lock !== 1'b1)
+      fail("no block lock within 5000 cycles of the search");
+    waited = 0;
+    while (sts_am_lock !== 1'b1 && waited < 30) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (sts_am_lock !== 1'b1)
+      fail("no AM lock within 30 cycles of block lock with an AM in every word");
+
+    // Frames again, the first with a flagged marker, which is the only start
+    send_mode(TX_FRAMES, 0);
+    number = tx_number;
+    hold_at(number, 16);
+    settle();
+    expect_start(number, "first frame after a re-lock");
+    align_and_check(number[0], 1'b0, 1'b1, 1'b1, "align to the first frame after a re-lock");
+    align_and_check(~number[0], 1'b1, 1'b1, 1'b1, "align to a missing older start after a re-lock");
+    read_words(number, 0, 16);
+    release_hold();
+  endtask
+
   // ==============================================================
   // Main sequence
   // ==============================================================
@@ -648,7 +995,6 @@ module bas_lane_tb;
     tx_crc        = '1;
     tx_number     = FIRST_FRAME;
     tx_block      = -1;
-    idle_count    = 2;
     junk_state    = 64'h0123_4567_89AB_CDEF;
     sent_frame    = FIRST_FRAME - 16'd1;
     sent_index    = 65;
@@ -657,6 +1003,21 @@ module bas_lane_tb;
     hold_word     = 0;
     holding       = 1'b0;
     allow         = 0;
+    cut_armed     = 1'b0;
+    cut_number    = '0;
+    cut_block     = 0;
+    gap_armed     = 1'b0;
+    gap_number    = '0;
+    gap_block     = 0;
+    tx_mode       = TX_FRAMES;
+    tx_words      = 0;
+    watch_locks   = 1'b0;
+    block_lock_ns = 0.0;
+    core_edges    = 0;
+    start_edge    = 0;
+    start_seen    = '0;
+    am_edge       = 0;
+    am_number     = '0;
     rx_valid      = 1'b0;
     rx_data       = '0;
     lane_rst_n    = 1'b1;
@@ -671,6 +1032,8 @@ module bas_lane_tb;
       test_name = "align";
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
+    gap_blocks  = test_name == "align_marker" ? 10 : test_name == "relock" ? 4 : 2;
+    idle_count  = gap_blocks;
     watchdog_ns = test_name == "fill" ? 60000.0 : 20000.0;
     config_done = 1'b1;
 
@@ -698,14 +1061,18 @@ module bas_lane_tb;
       @(posedge core_clk);
     if (sts_flush !== 1'b0)
       fail("sts_flush high with both resets released and the lane locked");
+    watch_locks = 1'b1;
 
     case (test_name)
-      "align":     run_align();
-      "read":      run_read();
-      "occupancy": run_occupancy();
-      "loss":      run_loss();
-      "fill":      run_fill();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "align":        run_align();
+      "read":         run_read();
+      "occupancy":    run_occupancy();
+      "loss":         run_loss();
+      "fill":         run_fill();
+      "align_marker": run_align_marker();
+      "cut":          run_cut();
+      "relock":       run_relock();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
