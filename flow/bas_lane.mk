@@ -249,6 +249,9 @@ lane-signoff: $(LANE_WORK)/final.done $(LANE_WORK)/views.done
 	cd $(LANE_ROOT) && signoff run signoff/bas_lane.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/bas_lane
 
 # The run alone, for a caller that has brought the database up to date and
-# builds the top beside it
+# builds the top beside it. LANE_SIGNOFF_J can be raised when the top's
+# stages are current and the run has the machine to itself.
+LANE_SIGNOFF_J ?= 4
+
 lane-signoff-run:
-	cd $(LANE_ROOT) && signoff run signoff/bas_lane.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/bas_lane
+	cd $(LANE_ROOT) && signoff run signoff/bas_lane.toml -j $(LANE_SIGNOFF_J) $(SIGNOFF_ARGS) --out build/signoff/bas_lane

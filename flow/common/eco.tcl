@@ -68,8 +68,14 @@ proc eco_twin {block master step} {
   return [expr {$twin eq "NULL" ? "" : $twin}]
 }
 
+# The database keeps the brackets of a bus register's name escaped, and
+# the timer gives them bare, so a flop is looked up both ways.
 proc eco_driver {block pin} {
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
   if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
     return ""
   }
