@@ -9,8 +9,8 @@ Ravellin-BAS design review
 The plan was reviewed against the requirements before design work began
 (DR rows), and the interface specification was reviewed in the same way
 (R2 rows). For release 1.1 the top's clock tree (CR rows) and the SRAM
-clock gates (PG rows) were reviewed by one reviewer given only the
-requirements and the tile specification. Each row gives a fault shown by a concrete case, its severity, the
+clock gates (PG rows) were reviewed against the requirements and the tile
+specification alone. Each row gives a fault shown by a concrete case, its severity, the
 fix or the reason for none, and the test or run that covers it. Section
 numbers refer to the Ravellin-BAS interface specification in DR and R2 rows
 and to the tile specification in CR and PG rows, and a test or run marked
@@ -151,7 +151,9 @@ planned does not exist yet.
        and the frame is never delivered (3.3, 4.2). At merge word 0 of every
        frame all eight read pointers must be at their latest start with
        equal frame numbers, or the tile leaves alignment (4.2).
-     - test=errors
+     - test=errors, with a frame on the leading lane cut after 10 words;
+       the partition bench's test=cut, cut after 21 words and at the CRC
+       block
    * - R2-2
      - dsk_ctrl matches frame n on all lanes, and the align pulse takes
        effect as lane 0 records the start of frame n+1. Lane 0 moves to frame
@@ -166,7 +168,9 @@ planned does not exist yet.
        overflows at once if it has written one. Otherwise it holds frame n
        whole, and it overflows if its next write comes before the read of
        that address, or else delivers frame n (3.5).
-     - test=align
+     - test=align, with the enable stepped one core cycle a try across the
+       leading lane's marker; the partition bench's test=align_marker, at
+       each edge from two before to two after the marker's edge
    * - R2-3
      - A reset asserted asynchronously reached flops with synchronous resets
        between clock edges. A commit's address and write enable could take
@@ -255,6 +259,19 @@ planned does not exist yet.
      - 4.10 states that scan_mode may change only while no reset is
        asserted and no lane is flushing.
      - test=reset_core waits for the flush to end before it sets scan_mode
+   * - R2-12
+     - A lane reset whose flush starts as dsk_ctrl releases merge word 63.
+       The partition ignores that read, its dsk_rd_data keeps word 62, and
+       the frame is written whole with a good verdict, since the merge word
+       count has already wrapped when the flush is seen.
+     - Serious
+     - A frame counts as complete only two cycles after the release of
+       merge word 63, when the flush that could hide that read has reached
+       dsk_ctrl. A loss of alignment before then discards it, and the
+       discard takes the place of the frame's last map slices, so its bank
+       returns to empty (4.2).
+     - test=reset_lane, with six resets whose flush starts 3 cycles before
+       to 2 cycles after the release of merge word 63
    * - CR-1
      - A subtree 23 ps wide whose latest sink is 19 ps early cannot take a
        20 ps delay buffer without passing the window's end, so it would stay

@@ -241,27 +241,26 @@ It now makes the folder first.
 5 Misses on the current data
 ============================
 
-These are results of the checks on the final databases of runs lane-r6
-and top-r8, run as steps of ``make signoff SIGNOFF_ARGS=--record`` at
-commit 15d4d1e, not faults in them. Every other check of section 2 passed
+These are results of the checks on the final databases of runs lane-r7
+and top-r9, run as steps of ``make signoff SIGNOFF_ARGS=--record`` at
+commit 1e6741b, not faults in them. Every other check of section 2 passed
 on those databases: four-state on the RTL and on both netlists, scan shift
 through both partition chains and all 20 chains of the top,
-rtl-cosim-lane, targets-lane, targets-top, the partition's clock report
-(core_clk 151.8 to 180.2 ps at SS from its pin), flat timing in both modes
-(core_clk setup +4.1 ps at SS and hold +3.3 ps at FF in func mode), and
-the routed reports of both levels at every corner
-(``runs/top-r8-clocks.txt``, ``runs/top-r8-gray.txt``).
+rtl-cosim-lane, targets-lane (utilization 51.6%), targets-top, the
+partition's clock report (core_clk 149.8 to 176.7 ps at SS from its pin),
+flat timing in both modes (core_clk setup +18.5 ps at SS and hold +4.4 ps
+at FF in func mode), and the routed reports of both levels at every corner
+(``runs/top-r9-clocks.txt``, ``runs/top-r9-gray.txt``).
 
 ===============================  ==============================================
 Check                            Miss
 ===============================  ==============================================
-top-clock-report                 skew over the top's own core_clk sinks 86.3 ps
-                                 at SS, 71.9 ps at TT and 62.2 ps at FF,
-                                 against the plan's 40 ps, and the partition
-                                 pins 372.4 to 392.6 ps at SS (20.2 ps apart)
-                                 against the plan's 350 ps and 20 ps (run
-                                 top-r8); every sink is within the
-                                 specification's 100 ps and 590 ps
+top-clock-report                 skew over the top's own core_clk sinks 66.2 ps
+                                 at SS, 49.5 ps at TT and 48.4 ps at FF,
+                                 against the plan's 40 ps (run top-r9); the
+                                 partition pins (326.6 to 335.4 ps at SS,
+                                 8.8 ps apart) and every sink are within
+                                 their limits
 ===============================  ==============================================
 
 6 Not covered

@@ -298,7 +298,8 @@ section describes the attempt, and the 40 ps over the top's own sinks
 stays open. A scratch run on run top-r8's routed database added one free
 site beside each new buffer and took up the wires of each net whose pin
 lost its access point before routing again; its outcome is in run record
-top-r8.
+top-r8. In run top-r9 the top's own sinks spread 66.2 ps at SS without the
+trim (run record top-r9).
 
 3.6 Repair margins
 ------------------
@@ -704,17 +705,17 @@ gave it, as named in the run table.
 Figure                             Limit          Plan            Measured (run)
 =================================  =============  ==============  =======================================
 Partition utilization              52%            52.2%           52.0% routed (lane-r4); 60.1% on the earlier outline (lane-r2)
-Die outline                        2.5:1          592 x 236.8 µm  544.428 x 217.890 µm (top-r8)
-Core clock insertion, any sink     590 ps         550 ps          560.5 ps at SS (top-r8, flat)
-Core clock skew                    100 ps         40 + 40 + 20    97.6 ps at SS (top-r8, flat)
-Core clock skew, top's own sinks   40 ps (plan)   40 ps           86.3 ps at SS, 62.2 ps at FF (top-r8), open
-Lane insertion, rx\_ registers     280 ps         280 ps          216.7 ps at SS (lane-r4)
-Lane insertion and skew            350 / 80 ps    350 / 80 ps     227.2 / 20.8 ps at SS (lane-r4)
-Gray bus delay and spread          800 / 250 ps   800 / 250 ps    96.3 / 7.6 ps at SS (lane-r4)
+Die outline                        2.5:1          592 x 236.8 µm  544.428 x 217.890 µm (top-r9)
+Core clock insertion, any sink     590 ps         550 ps          500.0 ps at SS (top-r9, flat)
+Core clock skew                    100 ps         40 + 40 + 20    69.9 ps at SS (top-r9, flat)
+Core clock skew, top's own sinks   40 ps (plan)   40 ps           66.2 ps at SS, 48.4 ps at FF (top-r9), open
+Lane insertion, rx\_ registers     280 ps         280 ps          181.8 ps at SS (lane-r7)
+Lane insertion and skew            350 / 80 ps    350 / 80 ps     198.5 / 26.9 ps at SS (lane-r7)
+Gray bus delay and spread          800 / 250 ps   800 / 250 ps    95.7 / 9.1 ps at SS (lane-r7)
 rx\_ hold margin at SS and FF      0 ps           25 ps           +103.2 ps SS, +176.7 ps FF (lane-r2)
 Deskew release                     one cycle      610 ps          +367 ps slack, placed (top-p1)
-Static IR drop, partition          0.5%           0.5%            0.16% VDD, 0.15% VSS (lane-r4)
-Static IR drop, top                1.5%           1.5%            0.70% VDD, 0.60% VSS (top-r8)
+Static IR drop, partition          0.5%           0.5%            0.16% VDD, 0.15% VSS (lane-r7)
+Static IR drop, top                1.5%           1.5%            0.82% VDD, 0.60% VSS (top-r9)
 Deskew occupancy at 250 ns skew    64 words       49 words        no loss at 250 ns (test=skew, RTL)
 Merge to last frame-bank write     9 cycles       8 cycles        8 cycles (RTL)
 frame_cycles, test=throughput      256            256             256 (test=throughput, RTL)

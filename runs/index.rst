@@ -256,3 +256,28 @@ A dash means the stage did not produce the figure.
      - 0 (router); sign-off drc passes
      - 4,003.3
      - top-r8.rst
+   * - lane-r7
+     - 64b2b77 RTL, 1e6741b flow, in the working checkout with an empty
+       build folder
+     - bas_lane
+     - final, with the three frame mends; sign-off passes every check
+       inside make signoff SIGNOFF_ARGS=--record at 1e6741b
+     - +7.3 / 0 (sign-off, SS)
+     - +12.5 (FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 2,148.5
+     - top-r9.rst
+   * - top-r9
+     - 64b2b77 RTL, 1e6741b flow, on lane-r7's views, then make signoff
+       SIGNOFF_ARGS=--record
+     - bas_top
+     - final; sign-off fails the electrical check only (82.2 ps at
+       u_lane7/dsk_align against the views' 80 ps); the top's own clock
+       sinks miss the plan's 40 ps (66.2 ps), the partition pins meet it
+     - +25.3 / 0 (sign-off, SS)
+     - +4.4 (FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 4,028.7
+     - top-r9.rst

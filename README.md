@@ -14,34 +14,36 @@ into aperture order with an 11-stage Benes network driven from two map
 SRAMs, holds each frame in a double frame bank of four SRAMs, and unloads it
 on the shot strobe to the plate-link transmitter. An APB4 port loads the map.
 
-<img src="runs/top-r8.png" alt="bas_top final GDS: eight partitions in a row along the south edge, six SRAMs along the north edge" width="600">
+<img src="runs/top-r9.png" alt="bas_top final GDS: eight partitions in a row along the south edge, six SRAMs along the north edge" width="600">
 
 *bas_top final GDS with the eight partitions merged and the M8 and M9 mesh
-hidden (run top-r8).*
+hidden (run top-r9).*
 
-**Current state: signed off at commit 1674114** (runs lane-r6 and top-r8).
-`make lane-final lane-views` and the top's stages, then one `make signoff
-SIGNOFF_ARGS=--record` at commit 15d4d1e in the working checkout with an
-empty build folder, built both levels from synthesis; both sign-offs
-passed every check but `rebuilt` (the committed views were the previous
-build's) and, at the top, `levels`, which reads the partition's verdict.
-The views and `runs/signoff.csv` were committed from that build (commit
-1674114), and a second `make signoff SIGNOFF_ARGS=--release` there found
-every stage current and gave **`SIGNOFF PASS bas_lane`** (30 checks) and
-**`SIGNOFF PASS bas_top`** (31 checks) with the release bars
-(`runs/release-1.1b-bas_lane.txt`, `runs/release-1.1b-bas_top.txt`). How
-the top's stages came to be current in that folder is told in run record
-`runs/top-r8.rst` (a second and third build of the top to the tree and to
-global route on the flow's own partition views gave identical databases).
-Against release 1.1's first build (runs lane-r4 and top-r6) the partition
-views limit the slew of every partition data input to 80 ps (tile
-specification, section 3.7), which removed the project's flat timing miss
-(now +4.1 ps at SS), and the partition's core clock share is counted from
-its clock pin (180.2 ps at SS against the plan's 200 ps). The top's tree
-came out wider and later (86.3 ps over its own sinks at SS, partition
-pins up to 392.6 ps), so the plan's core clock figures stay open, and
-`make signoff` ends with an error status on the top's clock report only
-(Status below).
+**Current state: the partition is signed off, the top is not** (runs
+lane-r7 and top-r9, built at commit 1e6741b). Three mends of the deskew and release
+logic (the align order in a marker's cycle, the frame tail after a lane
+reset, and the cut frame) changed both levels, so both were laid out again
+from synthesis with the flow of runs lane-r6 and top-r8 (run record
+`runs/top-r9.rst`). One `make signoff SIGNOFF_ARGS=--record` at commit
+1e6741b, with the views of that build in the working tree (committed with
+this record), gave **`SIGNOFF PASS bas_lane`** (29 checks) and
+**`SIGNOFF FAIL bas_top`**, on the electrical check alone: the slew at the
+east-most partition's `dsk_align` input is 82.2 ps at SS against the
+80 ps that the partition views put on every data input (pending row
+`bas_top_partition_slew`). Every other check of the top passed, setup
++25.3 ps at SS and hold +4.4 ps at FF among them (`runs/top-r9-signoff.txt`).
+The routed ECO's hold pass now reaches flops, which it never found before
+(their bus names are escaped in the database), and that mended a -6.7 ps
+scan link at FF. The top's clock tree came out earlier and tighter than
+in run top-r8: the partition pins now meet the plan's 350 ps and 20 ps
+(326.6 to 335.4 ps at SS), and every sink lies within 69.9 ps (flat, at
+SS), but the top's own sinks still spread 66.2 ps against the plan's
+40 ps (`bas_top_clocks`).
+
+**Release 1.1, second build** (commit 1674114, runs lane-r6 and top-r8)
+was signed off at both levels with the release bars inside a second `make
+signoff` (`runs/release-1.1b-bas_lane.txt`, `runs/release-1.1b-bas_top.txt`).
+It holds the three faults that the mends above remove.
 
 **Release 1.1, first build** (commits 8de6896 and b95564a, runs lane-r4
 and top-r6) gated every SRAM clock by its enable, built the top's core
@@ -61,36 +63,36 @@ clone beside the lock with an empty build folder that took 2 h 39 min on
 
 The table compares the specification's targets with the measured figures
 of both releases and of the current build. The current figures come from
-runs lane-r6 and top-r8 (built at commit 15d4d1e, signed off at 1674114),
-release 1.1's first build from runs lane-r4 and top-r6 (commit 8de6896),
+runs lane-r7 and top-r9 (built at commits 64b2b77 and 1e6741b), release
+1.1's second build from runs lane-r6 and top-r8 (commit 1674114), and
 release 1.0's from runs lane-r3 and top-r5 (commit 5cb3f39), as listed in
-the run table. The partition of run lane-r6 is the design of lane-r4, so
-its figures are the same.
+the run table.
 
-| Target | Limit | Release 1.0 | Release 1.1 (top-r6) | Current (top-r8) | State |
+| Target | Limit | Release 1.0 | Release 1.1 (top-r8) | Current (top-r9) | State |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | partition +18.0 ps; top +28.5 ps | partition +15.1 ps; top +29.2 ps | partition +15.1 ps; top +17.5 ps | met |
-| Hold at SS, TT and FF | 0 ps | partition +7.4 ps; top +4.5 ps (FF) | partition +10.3 ps; top +6.2 ps (FF), +16.3 ps (TT), +21.4 ps (SS) | partition +10.3 ps; top +3.3 ps (FF), +13.0 ps (TT), +22.5 ps (SS) | met |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | partition +18.0 ps; top +28.5 ps | partition +15.1 ps; top +17.5 ps | partition +7.3 ps; top +25.3 ps | met |
+| Hold at SS, TT and FF | 0 ps | partition +7.4 ps; top +4.5 ps (FF) | partition +10.3 ps; top +3.3 ps (FF), +13.0 ps (TT), +22.5 ps (SS) | partition +12.5 ps (FF); top +4.4 ps (FF), +18.3 ps (TT), +26.3 ps (SS) | met |
 | Data slew, clock slew at TT, port registers from the mean arrival | 320 ps, 60 ps, 50 ps | met at both levels | met at both levels | met at both levels | met |
-| Flat timing across the hierarchy (project check) | 0 ps | +11.3 ps | -52.2 ps at SS, func mode, one scan input | +4.1 ps setup at SS, +3.3 ps hold at FF | met |
-| Core clock insertion, every sink | 590 ps | 507.9 ps at SS, partitions flat | 502.9 ps at SS, partitions flat | 560.5 ps at SS, partitions flat | met |
-| Core clock skew, every sink | 100 ps | 76.9 ps SS, 73.1 ps TT, 75.9 ps FF, partitions flat | 78.3 ps SS, 72.4 ps TT, 68.1 ps FF | 97.6 ps SS, 91.6 ps TT, 85.6 ps FF (`runs/top-r8-clocks.txt`) | met |
-| Top's own core clock sinks (plan) | 40 ps | 54.0 ps SS, 53.9 ps TT, 66.0 ps FF (RVT and SLVT clock cells) | 63.8 ps SS, 53.9 ps TT, 51.9 ps FF (LVT only) | 86.3 ps SS, 71.9 ps TT, 62.2 ps FF (LVT only) | open, pending `bas_top_clocks` |
-| Partition core clock pins (plan) | 350 ps, 20 ps apart | 331.5 to 347.4 ps, 15.9 ps apart | 312.8 to 334.9 ps, 22.1 ps apart at SS | 372.4 to 392.6 ps, 20.2 ps apart at SS (17.2 TT, 15.3 FF) | open, pending `bas_top_clocks` |
-| Partition core clock share (plan) | 200 ps | 179.0 to 199.4 ps at SS | 207.9 ps with the model driver of the partition's constraints | 180.2 ps at SS from the partition pin | met |
-| Lane clock insertion, skew | 350 ps, 80 ps | 242.2 ps, 35.0 ps at SS | 227.2 ps, 20.8 ps at SS | unchanged | met |
-| rx\_ capture insertion | 280 ps | 216.0 ps at SS | 216.7 ps at SS | unchanged | met |
-| Gray pointer bus delay, spread | 800 ps, 250 ps | 94.9 ps, 9.9 ps at SS | 96.3 ps, 7.6 ps at SS | 96.3 ps, 7.5 ps at SS | met |
-| Lane-to-lane skew absorbed | 250 ns | 250 ns both ways | unchanged (bench held) | unchanged | met |
+| Slew into partition data inputs (tile specification, section 3.7) | 80 ps | none set | met | 82.2 ps at `u_lane7/dsk_align` at SS; sign-off's electrical check fails | open, pending `bas_top_partition_slew` |
+| Flat timing across the hierarchy (project check) | 0 ps | +11.3 ps | +4.1 ps setup at SS, +3.3 ps hold at FF | +18.5 ps setup at SS, +4.4 ps hold at FF | met |
+| Core clock insertion, every sink | 590 ps | 507.9 ps at SS, partitions flat | 560.5 ps at SS, partitions flat | 500.0 ps at SS, partitions flat | met |
+| Core clock skew, every sink | 100 ps | 76.9 ps SS, 73.1 ps TT, 75.9 ps FF, partitions flat | 97.6 ps SS, 91.6 ps TT, 85.6 ps FF | 69.9 ps SS, 60.2 ps TT, 55.0 ps FF (`runs/top-r9-clocks.txt`) | met |
+| Top's own core clock sinks (plan) | 40 ps | 54.0 ps SS, 53.9 ps TT, 66.0 ps FF (RVT and SLVT clock cells) | 86.3 ps SS, 71.9 ps TT, 62.2 ps FF (LVT only) | 66.2 ps SS, 49.5 ps TT, 48.4 ps FF (LVT only) | open, pending `bas_top_clocks` |
+| Partition core clock pins (plan) | 350 ps, 20 ps apart | 331.5 to 347.4 ps, 15.9 ps apart | 372.4 to 392.6 ps, 20.2 ps apart at SS | 326.6 to 335.4 ps, 8.8 ps apart at SS (8.8 TT, 8.3 FF) | met |
+| Partition core clock share (plan) | 200 ps | 179.0 to 199.4 ps at SS | 180.2 ps at SS from the partition pin | 176.7 ps at SS from the partition pin | met |
+| Lane clock insertion, skew | 350 ps, 80 ps | 242.2 ps, 35.0 ps at SS | 227.2 ps, 20.8 ps at SS | 198.5 ps, 26.9 ps at SS | met |
+| rx\_ capture insertion | 280 ps | 216.0 ps at SS | 216.7 ps at SS | 181.8 ps at SS | met |
+| Gray pointer bus delay, spread | 800 ps, 250 ps | 94.9 ps, 9.9 ps at SS | 96.3 ps, 7.5 ps at SS | 95.7 ps, 9.1 ps at SS | met |
+| Lane-to-lane skew absorbed | 250 ns | 250 ns both ways | unchanged | unchanged (test=skew) | met |
 | Crossbar cycles per frame | 256 | 256 (`FIGURE frame_cycles`) | 256 | 256 | met |
-| Partition utilization | 52% ± 2 | 52.1% | 52.0% | 52.0% | met |
+| Partition utilization | 52% ± 2 | 52.1% | 52.0% | 51.6% | met |
 | Outline | 5,300 to 5,650 µm² partition; 115,000 to 122,500 µm² top | 5,454 µm²; 118,625 µm² | unchanged | unchanged | met |
-| SLVT share | 28% of cells | partition 1.0%, top 1.1% | partition 0.8%, top 0.1% | partition 0.8%, top 0.1% | met |
-| Static IR drop | 0.5% partition, 1.5% top | 0.42% / 0.40%; 1.08% / 1.37% | 0.16% / 0.15%; 0.72% / 0.63% | 0.16% / 0.15%; 0.70% / 0.60% | met |
-| Power at TT, workload (aim of release 1.1) | partition 10.0 mW, tile 135 mW | 16.86 mW; 193.0 mW | 7.40 mW; 103.3 mW (expected 7.43 and 103.7 mW) | 7.40 mW; 103.4 mW | met |
-| Top cell area (aim of release 1.1) | below 4,151.2 µm² | 4,151.2 µm² | 3,958.8 µm² | 4,003.3 µm² | met |
-| Top hold cells (aim of release 1.1) | at most 3,351 | 6,703 | 4,247 | 4,553 | open, missed |
-| Clock cells of the top outside LVT | none (specification) | 141 of 696 | 0 of 948 | 0 of 972 | met |
+| SLVT share | 28% of cells | partition 1.0%, top 1.1% | partition 0.8%, top 0.1% | partition 0.7%, top 0.1% | met |
+| Static IR drop | 0.5% partition, 1.5% top | 0.42% / 0.40%; 1.08% / 1.37% | 0.16% / 0.15%; 0.70% / 0.60% | 0.16% / 0.15%; 0.82% / 0.60% | met |
+| Power at TT, workload (aim of release 1.1) | partition 10.0 mW, tile 135 mW | 16.86 mW; 193.0 mW | 7.40 mW; 103.4 mW | 7.41 mW; 103.4 mW | met |
+| Top cell area (aim of release 1.1) | below 4,151.2 µm² | 4,151.2 µm² | 4,003.3 µm² | 4,028.7 µm² | met |
+| Top hold cells (aim of release 1.1) | at most 3,351 | 6,703 | 4,553 | 5,024 | open, missed |
+| Clock cells of the top outside LVT | none (specification) | 141 of 696 | 0 of 972 | 0 of 967 | met |
 
 Hold cells are counted by name in the final databases
 (`flow/common/hold_census.tcl`). Release 1.0's records gave 5,566 for the
@@ -113,66 +115,66 @@ APB input and a map-to-Benes path; the top's hold cells fell from 6,703
 to 4,247 and its cell area from 4,151.2 to 3,958.8 µm².
 
 Closed since release 1.1's first build: the project's flat timing miss
-(the partition views' scalar arcs let the top drive 511 ps of slew into a
-partition scan input; every data input of the views now carries an 80 ps
-limit, and flat timing passes with +4.1 ps at SS), and the partition's
-core clock share (counted from its clock pin, 180.2 ps at SS).
+(every data input of the partition views carries an 80 ps slew limit),
+the partition's core clock share (counted from its clock pin), and, in
+this build, three ways in which a wrong frame left the tile marked good:
+an align in the cycle in which a lane records the next frame start (the
+align now takes the starts recorded before its cycle), a lane reset whose
+flush meets the release of merge word 63 (a frame counts as complete two
+cycles after that release, and a loss of alignment before then discards
+it), and a frame cut on one lane by a loss of AM lock (the lane's next
+marker carries the loss flag, so the cut frame's start is forgotten).
+Each has a test that fails at commit 2e67e93 and passes now: the tile
+bench's `reset_lane`, `errors` and `align` runs and the partition bench's
+`align_marker` and `cut` runs (design review rows R2-1, R2-2 and R2-12).
+The partition pins of the top's core clock tree now also meet the plan's
+350 ps and 20 ps.
 
 Open, in `signoff/pending`:
 
+- `bas_top_partition_slew`: sign-off's electrical check fails at the top
+  on one pin, `u_lane7/dsk_align`, with 82.2 ps of slew at SS against the
+  partition views' 80 ps. Its driver is already SLVT after the ECO's slew
+  swap and the rest is 70 µm of wire to the east-most partition. A
+  repeater with an incremental route on the routed top, or a tighter slew
+  target for partition inputs at global route, would mend it; neither has
+  been tried. Until then the top is not signed off.
 - `bas_top_clocks`: the plan's 40 ps over the top's own core clock sinks
-  (86.3 ps at SS, 71.9 ps at TT, 62.2 ps at FF in run top-r8), and the
-  partition pins within 350 ps and 20 ps of each other (372.4 to 392.6 ps
-  at SS, 20.2 ps apart). Best figures: release 1.0's 54.0 ps at SS with
-  RVT and SLVT clock cells, which the specification no longer allows, and
-  release 1.1's first build (run top-r6) 63.8 ps at SS with LVT only and
-  partition pins up to 334.9 ps. Three attempts were made: release 1.0's
-  clock ECO, the subtree balance on the placement wire model (the routed
-  ungated tree then comes out earlier than the gated trees), and a routed
-  trim with LVT delay buffers (run top-r7), whose detailed route stopped
-  with DRT-1231 and which is not in the flow. Since run top-r7 the
-  placement differs by the repair of the partition data inputs, and the
-  tree builder's tree came out about 40 ps later and wider (run top-r8
-  came out of the tree exactly as run top-r7, so the limit on the
-  partition clock pins, taken off in run top-r8, was not the cause). Every
-  sink still meets the specification's 100 ps (97.6 ps at SS, thin) and
-  590 ps (560.5 ps at SS).
-- A fourth attempt at `bas_top_clocks` ran the routed trim on a copy of
-  run top-r8's routed database in a scratch folder, outside the flow,
-  with one free site beside each new delay buffer and a detailed route
-  that takes up the wires of a net whose pin lost its access point
-  (DRT-1231) and routes again (`flow/bas_top/clock_trim.tcl`). It passed
-  DRT-1231 on the second try but ended with 489 routing violations (M1
-  and M2 spacing and shorts, mostly at `u_apb_regs`' gated byte clocks),
-  so it is no result; read with its own extraction, the top's sinks were
-  47.8 ps apart at SS, 42.6 at TT and 40.0 at FF, and the partition pins
-  22.2 ps (run record top-r8). The trim is not in the flow, and the
-  figures above are without it.
+  (66.2 ps at SS, 49.5 ps at TT, 48.4 ps at FF in run top-r9). Best
+  figures: release 1.0's 54.0 ps at SS with RVT and SLVT clock cells,
+  which the specification no longer allows, and with LVT only run top-r6's
+  63.8 ps at SS and run top-r9's 49.5 and 48.4 ps at TT and FF. Four
+  attempts were made: release 1.0's clock ECO, the subtree balance on the
+  placement wire model (the routed ungated tree then comes out earlier
+  than the gated trees), and a routed trim with LVT delay buffers, run in
+  top-r7 (its detailed route stopped with DRT-1231) and again on a copy
+  of run top-r8's routed database with pin padding and route retries
+  (`flow/bas_top/clock_trim.tcl`, which ended with 489 routing violations
+  and read 47.8 ps at SS, so it is no result and is not in the flow). Every
+  sink meets the specification's 100 ps (69.9 ps at SS) and 590 ps
+  (500.0 ps at SS).
 
 Aims of release 1.1 that were missed without a pending row, since no
-check measures them: the top's hold cells (4,553 in run top-r8 and 4,247
-in run top-r6, against at most 3,351; the scan chains took 4,601 of
-release 1.0's 6,703, all within 17 ps of the hold limit at FF), and
-`make signoff` ending with status 0 (the top's clock report fails on the
-plan figures above). A `make signoff` from an empty build folder fails
+check measures them: the top's hold cells (5,024 in run top-r9, 4,553 in
+run top-r8, against at most 3,351; the scan chains took 4,601 of release
+1.0's 6,703, all within 17 ps of the hold limit at FF), and `make signoff`
+ending with status 0. A `make signoff` from an empty build folder fails
 `rebuilt` as it must, because views are committed from the build that
-makes them. The top's worst hold is thinner than in run top-r6 (+3.3 ps
-at FF on a Benes path against +6.2 ps).
+makes them.
 
-Weaknesses that no check fails: the mutation runs pass with survivors that
-were argued equivalent, not proved. At the top: `since_start_next[4]` in
-`avail_latest` (wrong only in the cycle after an align, when `dsk_ctrl`
-never reads), the descrambler's `lock_q` reset value (read only with
-`block_valid`, which shares its reset), the AM lock's `crc_load` (both
-versions load the same field whenever it is used), and, new in release
-1.1's draw, `!rst_n` stuck at 0 in the enable of `u_dsk`'s start-register
-clock gate, which leaves those registers unreset until the first start;
-the tile bench has no test that reads them before a start. At the
-partition: `over_latest` (66 words never follow a valid start), and at
-the release, where the partition bench does not count, bit 4 of
-`since_start_next + 64` in `older_occupancy` and the clear value of
-`older_valid_q` (both in `dsk_buffer`), which the partition bench kills.
-The bench is held as released, so none of them has a new test. The four-state
+Weaknesses that no check fails: the tile's mutation run (commit 64b2b77,
+`make mutants-top`) passes with one survivor that was argued equivalent,
+not proved: the descrambler's `lock_q` reset value, which exists only in
+cycles where `block_valid_q`, reset in the same process, is low, and
+`pcs_am_lock` reads `lock` only with `block_valid`. The partition's run
+(commit c82a61a) leaves no survivor: the two of its new draw
+(`pcs_am_lock.sv` lines 99 and 118) are caught by the partition bench's
+`relock` run. The partition bench counts for mutants and coverage but not
+at a release, where the tile bench alone gives 96.7% and 90.0% of the two
+draws. Coverage misses `pcs_am_lock.sv` lines 101 and 102, the cut on a
+loss of block lock inside a frame. A bad header ends AM lock on its own
+block, so the line is reached only when block lock falls on the PHY word
+after one that ends with an AM, which no run sends. The four-state
 simulation of a netlist shows `scan_out` unknown in functional mode after
 reset, since chains end on flops without reset. The separate wclk and rclk
 gates make the word returned by a read and a write of one deskew address
