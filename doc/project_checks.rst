@@ -242,24 +242,27 @@ It now makes the folder first.
 ============================
 
 These are results of the checks on the final databases of runs lane-r7
-and top-r9, run as steps of ``make signoff SIGNOFF_ARGS=--record`` at
-commit 1e6741b, not faults in them. Every other check of section 2 passed
+and top-r10, run as the steps of ``make signoff SIGNOFF_ARGS=--record``
+in two parts with the flow of the commit that records run top-r10
+(run record top-r10), not faults in them. Every other check of section 2 passed
 on those databases: four-state on the RTL and on both netlists, scan shift
 through both partition chains and all 20 chains of the top,
 rtl-cosim-lane, targets-lane (utilization 51.6%), targets-top, the
 partition's clock report (core_clk 149.8 to 176.7 ps at SS from its pin),
-flat timing in both modes (core_clk setup +18.5 ps at SS and hold +4.4 ps
-at FF in func mode), and the routed reports of both levels at every corner
-(``runs/top-r9-clocks.txt``, ``runs/top-r9-gray.txt``).
+flat timing in both modes (core_clk setup +12.3 ps at SS and hold +5.2 ps
+at FF in func mode), and the routed reports of the top at every corner
+(``runs/top-r10-clocks.txt``, ``runs/top-r10-gray.txt``); the partition's
+routed reports were not run again on its unchanged database
+(``runs/lane-r7-clocks.txt``, ``runs/lane-r7-gray.txt``).
 
 ===============================  ==============================================
 Check                            Miss
 ===============================  ==============================================
-top-clock-report                 skew over the top's own core_clk sinks 66.2 ps
-                                 at SS, 49.5 ps at TT and 48.4 ps at FF,
-                                 against the plan's 40 ps (run top-r9); the
-                                 partition pins (326.6 to 335.4 ps at SS,
-                                 8.8 ps apart) and every sink are within
+top-clock-report                 skew over the top's own core_clk sinks 66.1 ps
+                                 at SS, 49.4 ps at TT and 48.2 ps at FF,
+                                 against the plan's 40 ps (run top-r10); the
+                                 partition pins (325.7 to 335.3 ps at SS,
+                                 9.6 ps apart) and every sink are within
                                  their limits
 ===============================  ==============================================
 

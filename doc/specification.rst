@@ -298,8 +298,8 @@ section describes the attempt, and the 40 ps over the top's own sinks
 stays open. A scratch run on run top-r8's routed database added one free
 site beside each new buffer and took up the wires of each net whose pin
 lost its access point before routing again; its outcome is in run record
-top-r8. In run top-r9 the top's own sinks spread 66.2 ps at SS without the
-trim (run record top-r9).
+top-r8. In run top-r10 the top's own sinks spread 66.1 ps at SS without the
+trim (run record top-r10).
 
 3.6 Repair margins
 ------------------
@@ -376,6 +376,21 @@ cell's delay grows about 0.3 ps per ps of input slew, so the partition's
 first cell stays within about 12 ps of what its sign-off timed. The top's
 repair, its ECO and its sign-off's slew check hold every partition data
 input to that limit.
+
+The repair after placement and global route works 20% under the limit on
+estimated wires, and a routed wire with coupling on both sides can still
+come out over it: in run top-r9 u_lane7's dsk_align took 82.2 ps at SS
+from an SLVT BUFx10 over about 70 µm, 12.9 fF of its 14.9 fF being
+coupling. The top's flow therefore has a repeater stage after the
+detailed route (flow/bas_top/partition_repeat.tcl). It times the routed
+database with its extracted parasitics, puts a BUFx6f ahead of each
+partition data input over 70 ps (10 ps under the limit), 80% of the way
+from the net's driver to the pin, and routes the whole design again in
+detail from its guides; the Vt swap ECO then runs on those wires. A route
+over the old wires kept some 400 spacing violations at untouched nets and
+stopped with DRT-1231 (run record top-r10). In run top-r10 the stage
+buffered both dsk_align pins that were over 70 ps (u_lane7 and u_lane3),
+and the slowest partition input is now 64.3 ps at SS.
 
 The two clock pins (core_clk and lane_clk, marked as clocks in the view)
 carry no such limit: their arcs are the view's clock tree path, not a
@@ -705,17 +720,17 @@ gave it, as named in the run table.
 Figure                             Limit          Plan            Measured (run)
 =================================  =============  ==============  =======================================
 Partition utilization              52%            52.2%           52.0% routed (lane-r4); 60.1% on the earlier outline (lane-r2)
-Die outline                        2.5:1          592 x 236.8 µm  544.428 x 217.890 µm (top-r9)
-Core clock insertion, any sink     590 ps         550 ps          500.0 ps at SS (top-r9, flat)
-Core clock skew                    100 ps         40 + 40 + 20    69.9 ps at SS (top-r9, flat)
-Core clock skew, top's own sinks   40 ps (plan)   40 ps           66.2 ps at SS, 48.4 ps at FF (top-r9), open
+Die outline                        2.5:1          592 x 236.8 µm  544.428 x 217.890 µm (top-r10)
+Core clock insertion, any sink     590 ps         550 ps          499.9 ps at SS (top-r10, flat)
+Core clock skew                    100 ps         40 + 40 + 20    69.8 ps at SS (top-r10, flat)
+Core clock skew, top's own sinks   40 ps (plan)   40 ps           66.1 ps at SS, 48.2 ps at FF (top-r10), open
 Lane insertion, rx\_ registers     280 ps         280 ps          181.8 ps at SS (lane-r7)
 Lane insertion and skew            350 / 80 ps    350 / 80 ps     198.5 / 26.9 ps at SS (lane-r7)
 Gray bus delay and spread          800 / 250 ps   800 / 250 ps    95.7 / 9.1 ps at SS (lane-r7)
 rx\_ hold margin at SS and FF      0 ps           25 ps           +103.2 ps SS, +176.7 ps FF (lane-r2)
 Deskew release                     one cycle      610 ps          +367 ps slack, placed (top-p1)
 Static IR drop, partition          0.5%           0.5%            0.16% VDD, 0.15% VSS (lane-r7)
-Static IR drop, top                1.5%           1.5%            0.82% VDD, 0.60% VSS (top-r9)
+Static IR drop, top                1.5%           1.5%            0.82% VDD, 0.60% VSS (top-r10)
 Deskew occupancy at 250 ns skew    64 words       49 words        no loss at 250 ns (test=skew, RTL)
 Merge to last frame-bank write     9 cycles       8 cycles        8 cycles (RTL)
 frame_cycles, test=throughput      256            256             256 (test=throughput, RTL)

@@ -31,7 +31,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) TOP_LANE_GDS=$(TOP_LANE_GDS) \
            DONT_USE_CELLS='$(TOP_DONT_USE)' NUM_CORES=$(TOP_CORES)
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-route top-eco top-final \
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-route top-repeat top-eco top-final \
         top-place-timing top-clock-report top-final-views top-signoff top-clean
 
 # ------------------------------------------------------------------
@@ -96,7 +96,8 @@ TOP_CTS_INPUTS   = $(TOP_WORK)/place.sum $(call TOP_SECTION,cts) \
                    $(addprefix $(TOP_FLOW)/,cts_pre.tcl cts_post.tcl partition_hold.tcl) $(TOP_COMMON)/vt_swap.tcl
 TOP_ROUTE_INPUTS = $(TOP_WORK)/cts.sum $(call TOP_SECTION,route) $(addprefix $(TOP_FLOW)/,grt_pre.tcl grt_post.tcl partition_hold.tcl) \
                    $(TOP_COMMON)/vt_swap.tcl
-TOP_ECO_INPUTS   = $(TOP_WORK)/route.sum $(TOP_COMMON)/eco_extract.tcl $(TOP_COMMON)/eco.tcl
+TOP_REPEAT_INPUTS = $(TOP_WORK)/route.sum $(TOP_COMMON)/eco_extract.tcl $(TOP_FLOW)/partition_repeat.tcl
+TOP_ECO_INPUTS   = $(TOP_WORK)/repeat.sum $(TOP_COMMON)/eco_extract.tcl $(TOP_COMMON)/eco.tcl
 TOP_FINAL_INPUTS = $(TOP_WORK)/eco.sum $(TOP_FLOW)/layer_rc.tcl $(TOP_LANE_GDS)
 
 define top_sum
@@ -131,7 +132,10 @@ $(TOP_WORK)/cts.sum: $(TOP_WORK)/place.sum top-force top-config
 $(TOP_WORK)/route.sum: $(TOP_WORK)/cts.sum top-force top-config
 	$(call top_sum,$@,$(TOP_ROUTE_INPUTS))
 
-$(TOP_WORK)/eco.sum: $(TOP_WORK)/route.sum top-force
+$(TOP_WORK)/repeat.sum: $(TOP_WORK)/route.sum top-force
+	$(call top_sum,$@,$(TOP_REPEAT_INPUTS),$(TOP_REPEAT_ARGS))
+
+$(TOP_WORK)/eco.sum: $(TOP_WORK)/repeat.sum top-force
 	$(call top_sum,$@,$(TOP_ECO_INPUTS),$(TOP_ECO_ARGS))
 
 $(TOP_WORK)/final.sum: $(TOP_WORK)/eco.sum top-force
@@ -176,9 +180,27 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/cts.done $(TOP_WORK)/route.sum
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Repeaters ahead of partition data inputs whose routed slew exceeds
+# REPEAT_SLEW ps (flow/bas_top/partition_repeat.tcl), 10 ps under the
+# views' 80 ps, since this timer's extraction and sign-off's may differ.
+# The route stage keeps its own database (5_3_fillcell.odb). With a
+# repeater to add, the whole design is routed again in detail, so this
+# stage comes before the ECO.
+TOP_REPEAT_ARGS = REPEAT_PARTITION=bas_lane REPEAT_SLEW=70 REPEAT_SHARE=0.8 REPEAT_BUFFER=BUFx6f_ASAP7_75t_L \
+                  REPEAT_ROUTE_RETRIES=3
+
+$(TOP_WORK)/repeat.done: $(TOP_WORK)/route.done $(TOP_WORK)/repeat.sum
+	rm -f $(TOP_RESULT)/5_4_repeat.odb $(TOP_RESULT)/repeat.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_repeat_extract \
+	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_SPEF=$(TOP_RESULT)/repeat.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/partition_repeat.tcl RUN_LOG_NAME_STEM=5_4_repeat \
+	  REPEAT_ODB=$(TOP_RESULT)/5_3_fillcell.odb REPEAT_SPEF=$(TOP_RESULT)/repeat.spef \
+	  REPEAT_OUT=$(TOP_RESULT)/5_4_repeat.odb $(TOP_REPEAT_ARGS)
+	test -s $(TOP_RESULT)/5_4_repeat.odb
+	touch $@
+
 # Vt swap ECO on the routed database, with sign-off's slew limit of
-# 320 ps. The route stage keeps its own
-# database (5_3_fillcell.odb), and the ECO result becomes 5_route.odb, which
+# 320 ps. The ECO result (5_5_eco.odb) becomes 5_route.odb, which
 # the finish steps read. Hold paths within 15 ps count as missing: this
 # timer read hold within 0.7 ps of sign-off at FF on run top-r5 and up to
 # 12.0 ps better at SS, and a Benes path 14 ps better in run top-r1.
@@ -188,14 +210,14 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/cts.done $(TOP_WORK)/route.sum
 # legalized among fixed cells (run record top-r7).
 TOP_ECO_ARGS = ECO_SETUP_KEEP=50 ECO_HOLD_MARGIN=15 ECO_HOLD_KEEP=20 ECO_MAX_SLEW=320
 
-$(TOP_WORK)/eco.done: $(TOP_WORK)/route.done $(TOP_WORK)/eco.sum
-	rm -f $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/eco.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_SPEF=$(TOP_RESULT)/eco.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_ODB=$(TOP_RESULT)/5_3_fillcell.odb ECO_SPEF=$(TOP_RESULT)/eco.spef ECO_OUT=$(TOP_RESULT)/5_4_eco.odb \
+$(TOP_WORK)/eco.done: $(TOP_WORK)/repeat.done $(TOP_WORK)/eco.sum
+	rm -f $(TOP_RESULT)/5_5_eco.odb $(TOP_RESULT)/eco.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract \
+	  ECO_ODB=$(TOP_RESULT)/5_4_repeat.odb ECO_SPEF=$(TOP_RESULT)/eco.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	  ECO_ODB=$(TOP_RESULT)/5_4_repeat.odb ECO_SPEF=$(TOP_RESULT)/eco.spef ECO_OUT=$(TOP_RESULT)/5_5_eco.odb \
 	  $(TOP_ECO_ARGS)
-	cp $(TOP_RESULT)/5_4_eco.odb $(TOP_RESULT)/5_route.odb
+	cp $(TOP_RESULT)/5_5_eco.odb $(TOP_RESULT)/5_route.odb
 	touch $@
 
 # Final database, netlist, SPEF and GDS with the partition's GDS merged
@@ -211,6 +233,7 @@ top-floorplan: $(TOP_WORK)/floorplan.done
 top-place:     $(TOP_WORK)/place.done
 top-cts:       $(TOP_WORK)/cts.done
 top-route:     $(TOP_WORK)/route.done
+top-repeat:    $(TOP_WORK)/repeat.done
 top-eco:       $(TOP_WORK)/eco.done
 top-final:     $(TOP_WORK)/final.done
 

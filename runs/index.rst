@@ -281,3 +281,17 @@ A dash means the stage did not produce the figure.
      - 0 (router); sign-off drc passes
      - 4,028.7
      - top-r9.rst
+   * - top-r10
+     - 64b2b77 RTL, flow of the commit with this record, on lane-r7's
+       views and top-r9's routed database; steps of make signoff
+       SIGNOFF_ARGS=--record
+     - bas_top
+     - final with the repeater stage (2 repeaters, whole design routed
+       again from the guides); SIGNOFF PASS at both levels; the top's
+       own clock sinks miss the plan's 40 ps (66.1 ps)
+     - +23.9 / 0 (sign-off, SS)
+     - +5.2 (FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 4,029.0
+     - top-r10.rst

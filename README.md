@@ -14,31 +14,36 @@ into aperture order with an 11-stage Benes network driven from two map
 SRAMs, holds each frame in a double frame bank of four SRAMs, and unloads it
 on the shot strobe to the plate-link transmitter. An APB4 port loads the map.
 
-<img src="runs/top-r9.png" alt="bas_top final GDS: eight partitions in a row along the south edge, six SRAMs along the north edge" width="600">
+<img src="runs/top-r10.png" alt="bas_top final GDS: eight partitions in a row along the south edge, six SRAMs along the north edge" width="600">
 
 *bas_top final GDS with the eight partitions merged and the M8 and M9 mesh
-hidden (run top-r9).*
+hidden (run top-r10).*
 
-**Current state: the partition is signed off, the top is not** (runs
-lane-r7 and top-r9, built at commit 1e6741b). Three mends of the deskew and release
-logic (the align order in a marker's cycle, the frame tail after a lane
-reset, and the cut frame) changed both levels, so both were laid out again
-from synthesis with the flow of runs lane-r6 and top-r8 (run record
-`runs/top-r9.rst`). One `make signoff SIGNOFF_ARGS=--record` at commit
-1e6741b, with the views of that build in the working tree (committed with
-this record), gave **`SIGNOFF PASS bas_lane`** (29 checks) and
-**`SIGNOFF FAIL bas_top`**, on the electrical check alone: the slew at the
-east-most partition's `dsk_align` input is 82.2 ps at SS against the
-80 ps that the partition views put on every data input (pending row
-`bas_top_partition_slew`). Every other check of the top passed, setup
-+25.3 ps at SS and hold +4.4 ps at FF among them (`runs/top-r9-signoff.txt`).
-The routed ECO's hold pass now reaches flops, which it never found before
-(their bus names are escaped in the database), and that mended a -6.7 ps
-scan link at FF. The top's clock tree came out earlier and tighter than
-in run top-r8: the partition pins now meet the plan's 350 ps and 20 ps
-(326.6 to 335.4 ps at SS), and every sink lies within 69.9 ps (flat, at
-SS), but the top's own sinks still spread 66.2 ps against the plan's
-40 ps (`bas_top_clocks`).
+**Current state: both levels are signed off** (runs lane-r7 and top-r10;
+RTL of commit 64b2b77, flow of the commit that added the run record
+`runs/top-r10.rst`). Three mends of the deskew and release logic (the
+align order in a marker's cycle, the frame tail after a lane reset, and
+the cut frame) changed both levels, so both were laid out again from
+synthesis (run lane-r7 and run top-r9, record `runs/top-r9.rst`). Run
+top-r9 failed sign-off on one pin: 82.2 ps of slew at SS at the east-most
+partition's `dsk_align` input against the 80 ps that the partition views
+put on every data input, over a wire whose coupling the repair at global
+route had not seen. The top flow now has a repeater stage after the
+detailed route (`flow/bas_top/partition_repeat.tcl`): it buffers each
+partition data input over 70 ps on the extracted routed database and
+routes the design again from its guides, before the Vt swap ECO. In run
+top-r10 it added two repeaters (`u_lane7/dsk_align`, `u_lane3/dsk_align`)
+and routed clean; the slowest partition input is now 64.3 ps. The steps of
+`make signoff`, run in two parts on one set of databases with
+`SIGNOFF_ARGS=--record`, gave **`SIGNOFF PASS bas_lane`** (29 checks) and
+**`SIGNOFF PASS bas_top`** (30 checks), with top setup +23.9 ps at SS and
+hold +5.2 ps at FF (`runs/top-r10-signoff.txt`). The top's own core clock
+sinks still spread 66.1 ps at SS against the plan's 40 ps
+(`bas_top_clocks`), which the flow's clock report fails and sign-off does
+not judge; every sink lies within 69.8 ps (flat, at SS), and the partition
+pins meet the plan's 350 ps and 20 ps. No release was cut from this
+build: `signoff run --release` was not run, and an open pending row fails
+it.
 
 **Release 1.1, second build** (commit 1674114, runs lane-r6 and top-r8)
 was signed off at both levels with the release bars inside a second `make
@@ -63,22 +68,23 @@ clone beside the lock with an empty build folder that took 2 h 39 min on
 
 The table compares the specification's targets with the measured figures
 of both releases and of the current build. The current figures come from
-runs lane-r7 and top-r9 (built at commits 64b2b77 and 1e6741b), release
+runs lane-r7 and top-r10 (RTL of commit 64b2b77, partition flow of
+1e6741b, top flow of the commit that records run top-r10), release
 1.1's second build from runs lane-r6 and top-r8 (commit 1674114), and
 release 1.0's from runs lane-r3 and top-r5 (commit 5cb3f39), as listed in
 the run table.
 
-| Target | Limit | Release 1.0 | Release 1.1 (top-r8) | Current (top-r9) | State |
+| Target | Limit | Release 1.0 | Release 1.1 (top-r8) | Current (top-r10) | State |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | partition +18.0 ps; top +28.5 ps | partition +15.1 ps; top +17.5 ps | partition +7.3 ps; top +25.3 ps | met |
-| Hold at SS, TT and FF | 0 ps | partition +7.4 ps; top +4.5 ps (FF) | partition +10.3 ps; top +3.3 ps (FF), +13.0 ps (TT), +22.5 ps (SS) | partition +12.5 ps (FF); top +4.4 ps (FF), +18.3 ps (TT), +26.3 ps (SS) | met |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | partition +18.0 ps; top +28.5 ps | partition +15.1 ps; top +17.5 ps | partition +7.3 ps; top +23.9 ps | met |
+| Hold at SS, TT and FF | 0 ps | partition +7.4 ps; top +4.5 ps (FF) | partition +10.3 ps; top +3.3 ps (FF), +13.0 ps (TT), +22.5 ps (SS) | partition +12.5 ps (FF); top +5.2 ps (FF), +18.1 ps (TT), +25.7 ps (SS) | met |
 | Data slew, clock slew at TT, port registers from the mean arrival | 320 ps, 60 ps, 50 ps | met at both levels | met at both levels | met at both levels | met |
-| Slew into partition data inputs (tile specification, section 3.7) | 80 ps | none set | met | 82.2 ps at `u_lane7/dsk_align` at SS; sign-off's electrical check fails | open, pending `bas_top_partition_slew` |
-| Flat timing across the hierarchy (project check) | 0 ps | +11.3 ps | +4.1 ps setup at SS, +3.3 ps hold at FF | +18.5 ps setup at SS, +4.4 ps hold at FF | met |
-| Core clock insertion, every sink | 590 ps | 507.9 ps at SS, partitions flat | 560.5 ps at SS, partitions flat | 500.0 ps at SS, partitions flat | met |
-| Core clock skew, every sink | 100 ps | 76.9 ps SS, 73.1 ps TT, 75.9 ps FF, partitions flat | 97.6 ps SS, 91.6 ps TT, 85.6 ps FF | 69.9 ps SS, 60.2 ps TT, 55.0 ps FF (`runs/top-r9-clocks.txt`) | met |
-| Top's own core clock sinks (plan) | 40 ps | 54.0 ps SS, 53.9 ps TT, 66.0 ps FF (RVT and SLVT clock cells) | 86.3 ps SS, 71.9 ps TT, 62.2 ps FF (LVT only) | 66.2 ps SS, 49.5 ps TT, 48.4 ps FF (LVT only) | open, pending `bas_top_clocks` |
-| Partition core clock pins (plan) | 350 ps, 20 ps apart | 331.5 to 347.4 ps, 15.9 ps apart | 372.4 to 392.6 ps, 20.2 ps apart at SS | 326.6 to 335.4 ps, 8.8 ps apart at SS (8.8 TT, 8.3 FF) | met |
+| Slew into partition data inputs (tile specification, section 3.7) | 80 ps | none set | met | 64.3 ps at `u_lane7/dsk_rd_en` at SS (run top-r9: 82.2 ps at `u_lane7/dsk_align`) | met |
+| Flat timing across the hierarchy (project check) | 0 ps | +11.3 ps | +4.1 ps setup at SS, +3.3 ps hold at FF | +12.3 ps setup at SS, +5.2 ps hold at FF | met |
+| Core clock insertion, every sink | 590 ps | 507.9 ps at SS, partitions flat | 560.5 ps at SS, partitions flat | 499.9 ps at SS, partitions flat | met |
+| Core clock skew, every sink | 100 ps | 76.9 ps SS, 73.1 ps TT, 75.9 ps FF, partitions flat | 97.6 ps SS, 91.6 ps TT, 85.6 ps FF | 69.8 ps SS, 60.1 ps TT, 54.8 ps FF (`runs/top-r10-clocks.txt`) | met |
+| Top's own core clock sinks (plan) | 40 ps | 54.0 ps SS, 53.9 ps TT, 66.0 ps FF (RVT and SLVT clock cells) | 86.3 ps SS, 71.9 ps TT, 62.2 ps FF (LVT only) | 66.1 ps SS, 49.4 ps TT, 48.2 ps FF (LVT only) | open, pending `bas_top_clocks` |
+| Partition core clock pins (plan) | 350 ps, 20 ps apart | 331.5 to 347.4 ps, 15.9 ps apart | 372.4 to 392.6 ps, 20.2 ps apart at SS | 325.7 to 335.3 ps, 9.6 ps apart at SS (9.6 TT, 9.1 FF) | met |
 | Partition core clock share (plan) | 200 ps | 179.0 to 199.4 ps at SS | 180.2 ps at SS from the partition pin | 176.7 ps at SS from the partition pin | met |
 | Lane clock insertion, skew | 350 ps, 80 ps | 242.2 ps, 35.0 ps at SS | 227.2 ps, 20.8 ps at SS | 198.5 ps, 26.9 ps at SS | met |
 | rx\_ capture insertion | 280 ps | 216.0 ps at SS | 216.7 ps at SS | 181.8 ps at SS | met |
@@ -90,7 +96,7 @@ the run table.
 | SLVT share | 28% of cells | partition 1.0%, top 1.1% | partition 0.8%, top 0.1% | partition 0.7%, top 0.1% | met |
 | Static IR drop | 0.5% partition, 1.5% top | 0.42% / 0.40%; 1.08% / 1.37% | 0.16% / 0.15%; 0.70% / 0.60% | 0.16% / 0.15%; 0.82% / 0.60% | met |
 | Power at TT, workload (aim of release 1.1) | partition 10.0 mW, tile 135 mW | 16.86 mW; 193.0 mW | 7.40 mW; 103.4 mW | 7.41 mW; 103.4 mW | met |
-| Top cell area (aim of release 1.1) | below 4,151.2 µm² | 4,151.2 µm² | 4,003.3 µm² | 4,028.7 µm² | met |
+| Top cell area (aim of release 1.1) | below 4,151.2 µm² | 4,151.2 µm² | 4,003.3 µm² | 4,029.0 µm² | met |
 | Top hold cells (aim of release 1.1) | at most 3,351 | 6,703 | 4,553 | 5,024 | open, missed |
 | Clock cells of the top outside LVT | none (specification) | 141 of 696 | 0 of 972 | 0 of 967 | met |
 
@@ -128,37 +134,34 @@ Each has a test that fails at commit 2e67e93 and passes now: the tile
 bench's `reset_lane`, `errors` and `align` runs and the partition bench's
 `align_marker` and `cut` runs (design review rows R2-1, R2-2 and R2-12).
 The partition pins of the top's core clock tree now also meet the plan's
-350 ps and 20 ps.
+350 ps and 20 ps, and the slew into every partition data input meets the
+views' 80 ps (repeater stage, run top-r10; formerly `bas_top_partition_slew`).
 
 Open, in `signoff/pending`:
 
-- `bas_top_partition_slew`: sign-off's electrical check fails at the top
-  on one pin, `u_lane7/dsk_align`, with 82.2 ps of slew at SS against the
-  partition views' 80 ps. Its driver is already SLVT after the ECO's slew
-  swap and the rest is 70 µm of wire to the east-most partition. A
-  repeater with an incremental route on the routed top, or a tighter slew
-  target for partition inputs at global route, would mend it; neither has
-  been tried. Until then the top is not signed off.
 - `bas_top_clocks`: the plan's 40 ps over the top's own core clock sinks
-  (66.2 ps at SS, 49.5 ps at TT, 48.4 ps at FF in run top-r9). Best
+  (66.1 ps at SS, 49.4 ps at TT, 48.2 ps at FF in run top-r10). Best
   figures: release 1.0's 54.0 ps at SS with RVT and SLVT clock cells,
   which the specification no longer allows, and with LVT only run top-r6's
-  63.8 ps at SS and run top-r9's 49.5 and 48.4 ps at TT and FF. Four
+  63.8 ps at SS and run top-r10's 49.4 and 48.2 ps at TT and FF. Four
   attempts were made: release 1.0's clock ECO, the subtree balance on the
   placement wire model (the routed ungated tree then comes out earlier
   than the gated trees), and a routed trim with LVT delay buffers, run in
   top-r7 (its detailed route stopped with DRT-1231) and again on a copy
   of run top-r8's routed database with pin padding and route retries
   (`flow/bas_top/clock_trim.tcl`, which ended with 489 routing violations
-  and read 47.8 ps at SS, so it is no result and is not in the flow). Every
-  sink meets the specification's 100 ps (69.9 ps at SS) and 590 ps
-  (500.0 ps at SS).
+  and read 47.8 ps at SS, so it is no result and is not in the flow).
+  Run top-r10's repeater stage routed clean only once the whole design
+  was routed again from its guides; the trim has not been tried that way.
+  Every sink meets the specification's 100 ps (69.8 ps at SS) and 590 ps
+  (499.9 ps at SS).
 
 Aims of release 1.1 that were missed without a pending row, since no
-check measures them: the top's hold cells (5,024 in run top-r9, 4,553 in
+check measures them: the top's hold cells (5,024 in runs top-r9 and top-r10, 4,553 in
 run top-r8, against at most 3,351; the scan chains took 4,601 of release
 1.0's 6,703, all within 17 ps of the hold limit at FF), and `make signoff`
-ending with status 0. A `make signoff` from an empty build folder fails
+ending with status 0 (the flow's clock report in it fails the plan's
+40 ps). A `make signoff` from an empty build folder fails
 `rebuilt` as it must, because views are committed from the build that
 makes them.
 
