@@ -84,7 +84,7 @@ ci-function:
 	$(MAKE) --no-print-directory -j1 unit bench-top bench-lane mutants-top mutants-lane
 
 ci-flow:
-	$(MAKE) --no-print-directory -j1 lane-ci scan-shift-lane early-lane early-top
+	$(MAKE) --no-print-directory -j1 lane-ci scan-shift-lane early-lane early-top LANE_CORES=6
 
 # ------------------------------------------------------------------
 # Project checks

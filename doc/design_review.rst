@@ -167,10 +167,12 @@ planned does not exist yet.
        occupancy of 64 plus the words of n+1 that it has written. It
        overflows at once if it has written one. Otherwise it holds frame n
        whole, and it overflows if its next write comes before the read of
-       that address, or else delivers frame n (3.5).
+       that address or in the same cycle, or else delivers frame n (3.5).
      - test=align, with the enable stepped one core cycle a try across the
        leading lane's marker; the partition bench's test=align_marker, at
-       each edge from two before to two after the marker's edge
+       each edge from two before to two after the marker's edge, and
+       test=collide, with the first read in the cycle of the next write and
+       one cycle before it
    * - R2-3
      - A reset asserted asynchronously reached flops with synchronous resets
        between clock edges. A commit's address and write enable could take
@@ -370,11 +372,13 @@ planned does not exist yet.
        lane, and in the first reads after an align to a frame whose 64 words
        were all written. The frame being read is delivered with the word
        that the read returns.
-     - Minor
-     - None. The RTL returns the word held before the write, which belongs
-       to the frame being read. A lag of 64 words is beyond the interface
-       specification's 250 ns of lane skew. No test is aimed at this case.
-     - Not covered
+     - Serious
+     - A write at an occupancy of 64 overflows even with a read in the same
+       cycle, so an aligned tile discards the frame being read (3.5). The
+       regfile model returns the new word for a read that meets a write of
+       its own address.
+     - The partition bench's test=collide, which fails at commit a358ea1;
+       the model test test_deskew_read_write_full
    * - PG-5
      - Section 4.6 named commit beaf800 as the last RTL change, although
        release 1.1 changes the RTL.

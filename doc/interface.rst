@@ -250,8 +250,8 @@ cycle of a ``dsk_align`` is ignored.
 Because a frame is exactly 64 words, the older and the latest start share an
 address. A lane aligned to its older start with no word written since its
 latest start holds the older frame whole, at an occupancy of 64. Its next
-write overflows if it comes before the read of the same address, and
-otherwise the lane delivers the older frame's words.
+write overflows unless the read of the same address comes in an earlier
+cycle, in which case the lane delivers the older frame's words.
 
 Every deskew output shows the effect of a write, a ``dsk_rd_en`` or a
 ``dsk_align`` at most one cycle after the edge that takes it, because the
@@ -269,14 +269,12 @@ occupancy of 64, when the read pointer is a whole frame behind the write
 address. This is the case on a lane that runs 64 lane words ahead of the
 latest lane, a lag of at least 327.7 ns and so beyond the limit of section
 2.4, and in the first reads after an align to a frame whose 64 words have
-all been written. The tile then reads each address just before, or in the
-same cycle as, the write of the next frame's word to it. The occupancy goes
-64, 63, 64, or stays at 64 when the read and the write fall in one cycle,
-and never passes 64, so no overflow is flagged and the frame being read is
-delivered with the words that the reads return. In the RTL a read returns
-the word held before the write of the same cycle. The regfiles' write and
-read clocks are gated separately, so in the macros the word returned depends
-on the corner (Ravellin-BAS design review, row PG-4).
+all been written. The regfiles' write and read clocks are gated
+separately, so the word that such a read returns depends on the corner.
+The write therefore counts as a write to a full buffer and sets
+``sts_overflow``, and an aligned tile discards the frame being read
+(section 4.2). The read and the write still take place, and the count
+stays at 64.
 
 3.6 Resets of the partition
 ---------------------------
@@ -596,10 +594,9 @@ Case                                          Outcome
 APB commit and crossbar read of one group     The crossbar reads first; the commit takes the
                                               next cycle with no read. The group uses the old
                                               or the new entry whole, never a mix.
-Deskew read and write of one address          Only at occupancy 64, which the count keeps. The
-                                              read returns the word held before the write in the
-                                              RTL, and a word that depends on the corner in the
-                                              regfile macros (section 3.5).
+Deskew read and write of one address          Only at occupancy 64. The write sets
+                                              ``sts_overflow``, so an aligned tile discards the
+                                              frame being read (section 3.5).
 Align in the cycle of a marker                The align uses the starts recorded before that
                                               cycle, and the marker is recorded after it
                                               (section 3.5).

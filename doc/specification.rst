@@ -656,7 +656,7 @@ since its newer start. Because the buffer holds one frame, that lane has
 lost a word if it has written any word since its newer start, and it
 reports overflow at once. Otherwise it holds the matched frame whole at an
 occupancy of 64 and reports overflow if its next write comes before the read
-of that address. If the read comes first, or in the same cycle, the lane
+of that address or in the same cycle. If the read comes first, the lane
 delivers the matched frame like the other lanes (interface specification,
 section 3.5).
 

@@ -15,12 +15,15 @@ LANE_RTL_DIR ?= $(LANE_ROOT)/rtl/lane
 # tracks lay M4 through the regfile pins.
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# Runs repeat exactly only at one thread count
+LANE_CORES ?= 10
+
 # LANE_DRT_END_ITER caps the detailed router's iterations. It is a
 # diagnostic setting: a capped run ends with the markers it has left.
 LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) \
             LANE_RTL_DIR=$(abspath $(LANE_RTL_DIR)) \
-            DONT_USE_CELLS='$(LANE_DONT_USE)' NUM_CORES=6 \
+            DONT_USE_CELLS='$(LANE_DONT_USE)' NUM_CORES=$(LANE_CORES) \
             MAKE_TRACKS=$(LANE_ROOT)/flow/bas_lane/make_tracks.tcl \
             $(if $(LANE_DRT_END_ITER),DETAILED_ROUTE_END_ITERATION=$(LANE_DRT_END_ITER))
 

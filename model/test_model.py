@@ -228,6 +228,38 @@ def test_deskew_align_with_marker():
     assert buffer.overflow
 
 
+def test_deskew_read_write_full():
+    # After an align to frame 8 with its 64 words, word 0 of frame 9 goes to
+    # the address of frame 8's word 0. A read in the same cycle overflows;
+    # a read one cycle earlier returns frame 8's word 0.
+    for same_cycle in (True, False):
+        buffer = tl.DeskewBuffer()
+        buffer.marker(8, 0)
+        for n in range(64):
+            buffer.write(n)
+        buffer.align(0)
+        buffer.marker(9, 0)
+        if same_cycle:
+            assert buffer.read_write(64) == (None, False)
+            assert buffer.overflow and buffer.occupancy == 64
+        else:
+            assert buffer.read() == 0
+            buffer.write(64)
+            assert not buffer.overflow and buffer.occupancy == 64
+            assert buffer.read() == 1
+            assert buffer.read_write(65) == (2, False)
+            assert not buffer.overflow and buffer.occupancy == 63
+
+    # Below 64 a read and a write in one cycle keep the count
+    buffer = tl.DeskewBuffer()
+    buffer.marker(8, 0)
+    for n in range(10):
+        buffer.write(n)
+    buffer.align(0)
+    assert buffer.read_write(10) == (0, False)
+    assert not buffer.overflow and buffer.occupancy == 10
+
+
 def test_deskew_loss_flag():
     # A flagged marker forgets the starts before it: an align to the cut
     # frame's number then finds no start.

@@ -274,6 +274,21 @@ class DeskewBuffer:
         if self.occupancy > DESKEW_WORDS:
             self.overflow = True
 
+    def read_write(self, word, verdict=None, loss=False):
+        """A read and a write in one cycle. Returns the word read and the
+        sts_crc_err pulse. At an occupancy of 64 or more the write goes to
+        a full buffer and overflows, read or not, and the word read, which
+        at 64 shares the write's address, is not known (None).
+        """
+        if self.occupancy < DESKEW_WORDS:
+            read_word = self.read()
+            return read_word, self.write(word, verdict, loss)
+        self.read_address = (self.read_address + 1) % DESKEW_WORDS
+        self.occupancy -= 1
+        crc_error = self.write(word, verdict, loss)
+        self.overflow = True
+        return None, crc_error
+
     def at_start(self):
         return bool(self.starts) and self.read_address == self.starts[-1]["address"]
 

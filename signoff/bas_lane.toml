@@ -109,7 +109,7 @@ reason = "core reset flushes the EB lane side, asserted at once and released thr
 [[extra_bench]]
 top      = "bas_lane_tb"
 files    = ["tb/bas_tb_pkg.sv", "tb/bas_lane_tb.sv"]
-plusargs = ["+test=align", "+test=read", "+test=occupancy", "+test=loss", "+test=fill", "+test=align_marker", "+test=cut", "+test=relock"]
+plusargs = ["+test=align", "+test=read", "+test=occupancy", "+test=loss", "+test=fill", "+test=align_marker", "+test=cut", "+test=relock", "+test=collide"]
 
 # Abstract and timing views handed to integration, as make handoff builds
 # them

@@ -832,6 +832,79 @@ module bas_lane_tb;
       fail($sformatf("aligns 2 edges after the marker's edge down to 2 before it: hit %b, expected 11111", hit));
   endtask
 
+  // A read and a write of one address in one cycle. The lane is aligned
+  // to frame n with its 64 words in the buffer, and the marker and word 0
+  // of n+1 wait in the EB while the core clock stops, so the core side
+  // takes them at two consecutive edges once the clock runs again. Word 0
+  // then goes to the address of n's word 0. The first try reads in the
+  // cycle of that write, which must overflow. The second reads one edge
+  // earlier, in the marker's cycle, which must return n's word 0 with no
+  // overflow. Edges are counted from the first after the restart, which
+  // fixes them, since the held lane side stands still.
+  task automatic collide_try(bit with_write, inout int marker_delay);
+    logic [15:0] number;
+    int          restart_edge;
+    string       name;
+
+    number = next_frame();
+    hold_at(number, 64);
+    settle();
+    align_and_check(number[0], 1'b0, 1'b1, 1'b1, $sformatf("align to frame %h after its 64 words", number));
+
+    core_hold = 1'b1;
+    wait_ns(2.0 * core_period);
+    hold_number = number + 16'd1;
+    hold_word   = 2;
+    hold_armed  = 1'b1;
+    holding     = 1'b0;
+    wait (holding);
+    wait_ns(10.0 * LANE_PERIOD);
+    restart_edge = core_edges;
+    start_seen   = number;
+    core_hold    = 1'b0;
+
+    if (with_write) begin
+      name = $sformatf("read of word 0 of frame %h in the cycle that writes word 0 of %h", number, number + 16'd1);
+      while (start_seen === number && core_edges - restart_edge < 40)
+        next_edge();
+      if (start_seen !== number + 16'd1) begin
+        fail($sformatf("marker of frame %h not taken 40 cycles after the restart", number + 16'd1));
+        release_hold();
+        return;
+      end
+      marker_delay = start_edge - restart_edge;
+    end else begin
+      name = $sformatf("read of word 0 of frame %h in the cycle that takes the marker of %h", number, number + 16'd1);
+      while (core_edges - restart_edge < marker_delay - 1)
+        next_edge();
+    end
+
+    dsk_rd_en = 1'b1;
+    next_edge();
+    dsk_rd_en = 1'b0;
+    if (!with_write && start_edge - restart_edge != marker_delay)
+      fail($sformatf("bench timing: marker of frame %h taken %0d edges after the restart, expected %0d",
+                     number + 16'd1, start_edge - restart_edge, marker_delay));
+    @(posedge core_clk);
+    #(0.5 * core_period);
+    if (with_write && sts_overflow !== 1'b1)
+      fail($sformatf("%s: no overflow, and the read returned %s", name,
+                     dsk_rd_data === data_word(number, 0) ? "the word of the aligned frame"
+                     : dsk_rd_data === data_word(number + 16'd1, 0) ? "the word written in its cycle"
+                     : "another word"));
+    if (!with_write && (sts_overflow !== 1'b0 || dsk_rd_data !== data_word(number, 0)))
+      fail($sformatf("%s: sts_overflow %b, dsk_rd_data %h, expected 0 and %h", name,
+                     sts_overflow, dsk_rd_data, data_word(number, 0)));
+    release_hold();
+  endtask
+
+  task automatic run_collide();
+    int marker_delay;
+    marker_delay = 0;
+    collide_try(1'b1, marker_delay);
+    collide_try(1'b0, marker_delay);
+  endtask
+
   // Block cut_block of the next frame goes out as an idle block, so the
   // frame is cut after `words` lane words. The marker of the frame after it
   // carries the loss flag and is then the only start. The lane is held
@@ -1072,6 +1145,7 @@ module bas_lane_tb;
       "align_marker": run_align_marker();
       "cut":          run_cut();
       "relock":       run_relock();
+      "collide":      run_collide();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -172,7 +172,10 @@ module dsk_buffer
   assign latest_addr_next  = write_start ? wr_addr_q : latest_addr_q;
 
   // Status of each outcome. A flagged entry taken in the cycle of an align
-  // counts after it, as a write does.
+  // counts after it, as a write does. A write to a full buffer overflows
+  // even when a read takes a word in the same cycle: the read then meets
+  // the write of its own address, and the regfiles' read and write clocks
+  // are gated apart, so the word that it returns is not known.
   logic over_latest;
   logic over_older;
   logic over_read;
@@ -188,7 +191,7 @@ module dsk_buffer
 
   assign over_latest  = since_align > 7'd64 || write_loss;
   assign over_older   = older_occupancy > 7'd64 || write_loss;
-  assign over_read    = occupancy_read > 7'd64 || write_loss;
+  assign over_read    = occupancy_hold > 7'd64 || write_loss;
   assign over_hold    = occupancy_hold > 7'd64 || write_loss;
   assign avail_latest = since_align != 7'd0;
   assign avail_older  = older_occupancy != 7'd0;

@@ -16,15 +16,38 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [64];
 
-  always_ff @(posedge wclk) begin
+  // A read that meets a write of its own address at one edge returns the
+  // new word. The macro does not order its two ports, so this is one of
+  // the words that it may return, and the one that differs from the RTL's
+  // usual reading. The edge times tell the two ports' blocks which ran
+  // first in the time step.
+  realtime     write_time = 0.0;
+  realtime     read_time  = 0.0;
+  logic [5:0]  write_addr;
+  logic [5:0]  read_addr;
+  logic [63:0] write_word;
+
+  always @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      write_word = (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      write_addr = waddr_in;
+      write_time = $realtime;
+      mem[waddr_in] <= write_word;
+      if (read_time == $realtime && read_addr == waddr_in) begin
+        rdata_out <= write_word;
+      end
     end
   end
 
-  always_ff @(posedge rclk) begin
+  always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      read_addr = raddr_in;
+      read_time = $realtime;
+      if (write_time == $realtime && write_addr == raddr_in) begin
+        rdata_out <= write_word;
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
     end
   end
 

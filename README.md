@@ -179,15 +179,7 @@ loss of block lock inside a frame. A bad header ends AM lock on its own
 block, so the line is reached only when block lock falls on the PHY word
 after one that ends with an AM, which no run sends. The four-state
 simulation of a netlist shows `scan_out` unknown in functional mode after
-reset, since chains end on flops without reset. The separate wclk and rclk
-gates make the word returned by a read and a write of one deskew address
-in one cycle depend on the corner. Such a read and write happen at an
-occupancy of 64, which flags no overflow, so the frame being read is
-delivered with the word that the read returns (the old word in the RTL).
-They meet on a lane 64 words (at least 327.7 ns) ahead of the latest lane,
-beyond the specification's 250 ns of lane skew, and in the first reads
-after an align to a frame whose 64 words were all written. No test is aimed
-at this case (design review PG-4). The flow leaves
+reset, since chains end on flops without reset. The flow leaves
 registers behind clock gates untimed in shift mode, where the kit's ICG
 view stops the clock with SE high; sign-off times them.
 
