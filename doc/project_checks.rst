@@ -241,30 +241,33 @@ It now makes the folder first.
 5 Misses on the current data
 ============================
 
-These are results of the checks on the final databases of runs lane-r7
-and top-r10, run as the steps of ``make signoff SIGNOFF_ARGS=--record``
-in two parts with the flow of the commit that records run top-r10
-(run record top-r10), not faults in them. Every other check of section 2 passed
-on those databases: four-state on the RTL and on both netlists, scan shift
-through both partition chains and all 20 chains of the top,
-rtl-cosim-lane, targets-lane (utilization 51.6%), targets-top, the
-partition's clock report (core_clk 149.8 to 176.7 ps at SS from its pin),
-flat timing in both modes (core_clk setup +12.3 ps at SS and hold +5.2 ps
-at FF in func mode), and the routed reports of the top at every corner
-(``runs/top-r10-clocks.txt``, ``runs/top-r10-gray.txt``); the partition's
-routed reports were not run again on its unchanged database
-(``runs/lane-r7-clocks.txt``, ``runs/lane-r7-gray.txt``).
+These are results of the checks on the final databases of runs lane-r8
+and top-r12, run as the steps of ``make signoff SIGNOFF_ARGS=--record``
+in parts with the flow of the commit that records run top-r12 (run
+record top-r12), not faults in them. Every other check of section 2
+passed on those databases: four-state on the RTL and on both netlists,
+scan shift through both partition chains and all 20 chains of the top,
+rtl-cosim-lane, targets-lane (utilization 51.7%), targets-top, the
+partition's clock report (core_clk 150.3 to 184.3 ps at SS from its pin),
+flat timing in both modes (core_clk setup +11.2 ps at SS, hold +8.6 ps at
+FF on apb_pclk, in func mode), and the routed reports of both levels at
+every corner (``runs/lane-r8-clocks.txt``, ``runs/lane-r8-gray.txt``,
+``runs/top-r12-clocks.txt``, ``runs/top-r12-gray.txt``).
 
 ===============================  ==============================================
 Check                            Miss
 ===============================  ==============================================
-top-clock-report                 skew over the top's own core_clk sinks 66.1 ps
-                                 at SS, 49.4 ps at TT and 48.2 ps at FF,
-                                 against the plan's 40 ps (run top-r10); the
-                                 partition pins (325.7 to 335.3 ps at SS,
-                                 9.6 ps apart) and every sink are within
+top-clock-report                 skew over the top's own core_clk sinks 72.7 ps
+                                 at SS, 57.3 ps at TT and 51.1 ps at FF,
+                                 against the plan's 40 ps (run top-r12); the
+                                 partition pins (327.2 to 344.0 ps at SS,
+                                 16.8 ps apart) and every sink are within
                                  their limits
 ===============================  ==============================================
+
+On run top-r11, the same design without the tree's 15 ps lead, the top's
+routed report failed the specification's 100 ps over every sink at SS
+(108.2 ps), which is why that run is no result.
 
 6 Not covered
 =============

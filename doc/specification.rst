@@ -298,8 +298,20 @@ section describes the attempt, and the 40 ps over the top's own sinks
 stays open. A scratch run on run top-r8's routed database added one free
 site beside each new buffer and took up the wires of each net whose pin
 lost its access point before routing again; its outcome is in run record
-top-r8. In run top-r10 the top's own sinks spread 66.1 ps at SS without the
-trim (run record top-r10).
+top-r8. In run top-r12 the top's own sinks spread 72.7 ps at SS without the
+trim (run record top-r12).
+
+After the subtree balance, the register tree is set against the trunk to
+the partitions on their mean arrivals with placement wires, the mean
+partition sink being its pin's arrival plus the mean of the clock tree
+path in the partition's slow view. Delay buffers (LVT BUFx4) go at the
+start of the earlier side until the mean partition sink leads the mean top
+sink by 15 ps. Every sink spans the earliest top register to the latest
+partition sink, so the routed gap between the two means goes straight into
+the skew over every sink. Routed, the gap came out about 8 ps (run top-r10)
+and 24.4 ps (run top-r11) later than the tree's, and in run top-r11, set to
+no lead, every sink spread 108.2 ps at SS. With the 15 ps lead, run top-r12
+reads 72.7 ps (run record top-r12).
 
 3.6 Repair margins
 ------------------
@@ -389,8 +401,10 @@ from the net's driver to the pin, and routes the whole design again in
 detail from its guides; the Vt swap ECO then runs on those wires. A route
 over the old wires kept some 400 spacing violations at untouched nets and
 stopped with DRT-1231 (run record top-r10). In run top-r10 the stage
-buffered both dsk_align pins that were over 70 ps (u_lane7 and u_lane3),
-and the slowest partition input is now 64.3 ps at SS.
+buffered both dsk_align pins that were over 70 ps (u_lane7 and u_lane3).
+In runs top-r11 and top-r12 no input was over 70 ps, the stage left the
+routed database as it was, and the slowest partition input is 63.0 ps at
+SS (u_lane3/dsk_rd_en, run top-r12).
 
 The two clock pins (core_clk and lane_clk, marked as clocks in the view)
 carry no such limit: their arcs are the view's clock tree path, not a
@@ -720,17 +734,17 @@ gave it, as named in the run table.
 Figure                             Limit          Plan            Measured (run)
 =================================  =============  ==============  =======================================
 Partition utilization              52%            52.2%           52.0% routed (lane-r4); 60.1% on the earlier outline (lane-r2)
-Die outline                        2.5:1          592 x 236.8 µm  544.428 x 217.890 µm (top-r10)
-Core clock insertion, any sink     590 ps         550 ps          499.9 ps at SS (top-r10, flat)
-Core clock skew                    100 ps         40 + 40 + 20    69.8 ps at SS (top-r10, flat)
-Core clock skew, top's own sinks   40 ps (plan)   40 ps           66.1 ps at SS, 48.2 ps at FF (top-r10), open
-Lane insertion, rx\_ registers     280 ps         280 ps          181.8 ps at SS (lane-r7)
-Lane insertion and skew            350 / 80 ps    350 / 80 ps     198.5 / 26.9 ps at SS (lane-r7)
-Gray bus delay and spread          800 / 250 ps   800 / 250 ps    95.7 / 9.1 ps at SS (lane-r7)
+Die outline                        2.5:1          592 x 236.8 µm  544.428 x 217.890 µm (top-r12)
+Core clock insertion, any sink     590 ps         550 ps          518.3 ps at SS (top-r12, flat)
+Core clock skew                    100 ps         40 + 40 + 20    72.7 ps at SS (top-r12, flat)
+Core clock skew, top's own sinks   40 ps (plan)   40 ps           72.7 ps at SS, 51.1 ps at FF (top-r12), open
+Lane insertion, rx\_ registers     280 ps         280 ps          181.8 ps at SS (lane-r8)
+Lane insertion and skew            350 / 80 ps    350 / 80 ps     188.3 / 17.0 ps at SS (lane-r8)
+Gray bus delay and spread          800 / 250 ps   800 / 250 ps    94.8 / 8.9 ps at SS (lane-r8)
 rx\_ hold margin at SS and FF      0 ps           25 ps           +103.2 ps SS, +176.7 ps FF (lane-r2)
 Deskew release                     one cycle      610 ps          +367 ps slack, placed (top-p1)
-Static IR drop, partition          0.5%           0.5%            0.16% VDD, 0.15% VSS (lane-r7)
-Static IR drop, top                1.5%           1.5%            0.82% VDD, 0.60% VSS (top-r10)
+Static IR drop, partition          0.5%           0.5%            0.16% VDD, 0.15% VSS (lane-r8)
+Static IR drop, top                1.5%           1.5%            0.80% VDD, 0.66% VSS (top-r12)
 Deskew occupancy at 250 ns skew    64 words       49 words        no loss at 250 ns (test=skew, RTL)
 Merge to last frame-bank write     9 cycles       8 cycles        8 cycles (RTL)
 frame_cycles, test=throughput      256            256             256 (test=throughput, RTL)

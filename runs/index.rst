@@ -295,3 +295,41 @@ A dash means the stage did not produce the figure.
      - 0 (router); sign-off drc passes
      - 4,029.0
      - top-r10.rst
+   * - lane-r8
+     - 3f10686 RTL, flow of the commit with record top-r12, in an empty
+       build folder at 10 threads
+     - bas_lane
+     - final, with the deskew write mend; SIGNOFF PASS (29 checks) in
+       the steps of make signoff SIGNOFF_ARGS=--record
+     - +11.8 / 0 (sign-off, SS)
+     - +13.0 (FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 2,149.1
+     - top-r12.rst
+   * - top-r11
+     - 3f10686 RTL, on lane-r8's views, at 10 threads
+     - bas_top
+     - final; the flat routed report fails the specification's 100 ps
+       over every core_clk sink at SS (108.2 ps); sign-off stopped after
+       its slack check passed; no result
+     - +5.6 / 0 (flow's ECO timer, no OCV)
+     - +12.9 (flow's ECO timer)
+     - 0
+     - 0 (router)
+     - -
+     - top-r12.rst
+   * - top-r12
+     - 3f10686 RTL, flow of the commit with this record, on lane-r8's
+       views and top-r11's placement; steps of make signoff
+       SIGNOFF_ARGS=--record
+     - bas_top
+     - final, with a 15 ps lead of the partition sinks at the tree;
+       SIGNOFF PASS (30 checks); every sink 72.7 ps at SS flat; the
+       top's own sinks miss the plan's 40 ps (72.7 ps)
+     - +15.5 / 0 (sign-off, SS)
+     - +8.7 (FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 3,981.7
+     - top-r12.rst

@@ -156,6 +156,13 @@ export TOP_BALANCE_BUFFER = BUFx2_ASAP7_75t_L
 export TOP_BALANCE_STEP   = 20
 export TOP_BALANCE_ROUNDS = 12
 
+# Lead of the mean partition sink over the mean top sink at the tree, in
+# ps with placement wires. The routed gap came out about 8 ps (run top-r10)
+# and 24.4 ps (run top-r11) later than the tree's, and every sink stays
+# within 84 ps at SS for a routed gap of -15 to +10 ps, since the top
+# sinks spread 68 ps and the partition sinks 59 ps (run top-r11, flat).
+export TOP_BALANCE_LEAD = 15
+
 # Repair margins before routing, from the flow's timer against sign-off's
 # on the databases of run top-r5 (specification, section 3.6). At global
 # route the flow read FF hold within 18.6 ps of sign-off on 95% of the

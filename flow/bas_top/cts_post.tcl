@@ -720,18 +720,20 @@ foreach pin [get_pins -of_objects [all_registers -clock core_clk -cells] -filter
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == bas_lane" *] -filter "name == core_clk"]
 
 # Buffers are added one at a time at the start of the earlier side, the
-# register tree or the trunk, until the mean arrivals differ by less than
-# half a buffer.
+# register tree or the trunk, until the mean partition sink leads the mean
+# top sink by TOP_BALANCE_LEAD ps, within half a buffer. The lead is set
+# against the trunk's growth from the placement wires to the routed ones.
 set register_loads [lsearch -all -inline -not -exact [net_loads $root_net] [$trunk_drop findITerm A]]
 set trunk_loads    [list [$trunk_drop findITerm A]]
 set step 15.0
+set lead $::env(TOP_BALANCE_LEAD)
 for {set count 0} {$count < 40} {incr count} {
   estimate_parasitics -placement
   set partition_arrival [expr {[mean_arrival $partition_pins] + $lane_tree}]
   set register_arrival  [mean_arrival $register_pins]
-  set gap [expr {$partition_arrival - $register_arrival}]
-  utl::info FLW 756 [format "balance %d: partition sinks %.1f ps, top sinks %.1f ps, gap %.1f ps" \
-    $count $partition_arrival $register_arrival $gap]
+  set gap [expr {$partition_arrival + $lead - $register_arrival}]
+  utl::info FLW 756 [format "balance %d: partition sinks %.1f ps, top sinks %.1f ps, gap %.1f ps with a lead of %.1f ps" \
+    $count $partition_arrival $register_arrival $gap $lead]
   if {[info exists last_gap]} {
     set step [expr {max(5.0, abs($last_gap - $gap))}]
   }

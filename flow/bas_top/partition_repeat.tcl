@@ -78,9 +78,10 @@ foreach entry $plan {
   utl::info FLW 782 [format "  %s: %.1f ps, net %s" $name $slew [[$iterm getNet] getName]]
 }
 
+# The script is OpenROAD's main script, where return is an error
 if {![llength $plan]} {
   orfs_write_db $::env(REPEAT_OUT)
-  return
+  exit 0
 }
 
 # ------------------------------------------------------------------
