@@ -201,7 +201,8 @@ following lane edge. The block aligner keeps each PHY word until the next
 one arrives, so a gap in ``rx_valid`` after a word delays its entries by the
 length of the gap. Lane word 63 waits for its CRC block, and its entry is
 timed from the PHY word that holds the CRC block, which is one word later
-when the CRC block starts a PHY word.
+when the CRC block starts a PHY word. A block that spans two PHY words is
+timed from the first of them.
 
 3.5 Deskew buffer
 -----------------

@@ -143,23 +143,14 @@ alignment rule of section 5.4 relies on this.
 -----------------
 
 With two banks, frame n can be sent only after its bank is full, and its
-unload (256 words and a 6-cycle pipeline, 262 cycles) must finish before
-frame n+2 writes its group 0 into the same bank. Counted from frame n's AM on
-the latest lane, lane word 63 follows the CRC block 65 PHY words later
-(332.8 ns), and the EB, the deskew buffer and the pipeline bring the bank to
-full at about 345 ns (estimate). Frame n+2 starts 2T later at a frame period
-T, so the window is
-
-::
-
-    W = 2T - 345 ns - 262 ns = 2T - 607 ns
-
-The short delay from an AM to its group 0 write is neglected, which only
-understates the window. W is 69 ns at the minimum period of 337.9 ns, 93 ns
-at 350 ns and 193 ns at 400 ns. Its position moves with the lane skew, which
-is static for a given link, so STROBE_MARGIN lets the integrator set the
-strobe phase once. A transmitter that holds tx_ready low lengthens the
-unload and narrows the window by the same time.
+unload (256 words and a 6-cycle pipeline, 262 cycles) must finish before frame
+n+2 writes its group 0 into the same bank. The time from the latest lane's
+AM to a full bank, and so the width of the strobe window at a frame period
+T, are given in the interface specification, section 4.7. The position of
+the window moves with the lane skew, which is static for a given link, so
+STROBE_MARGIN lets the integrator set the strobe phase once. A transmitter
+that holds tx_ready low lengthens the unload and narrows the window by the
+same time.
 
 3 Clocks and modes
 ==================
