@@ -267,15 +267,17 @@ must not be high in two consecutive cycles.
 
 A read and a write of one address in the same cycle happen only at an
 occupancy of 64, when the read pointer is a whole frame behind the write
-address. This is the case on a lane that runs 64 lane words ahead of the
-latest lane, a lag of at least 327.7 ns and so beyond the limit of section
-2.4, and in the first reads after an align to a frame whose 64 words have
-all been written. The regfiles' write and read clocks are gated
-separately, so the word that such a read returns depends on the corner.
-The write therefore counts as a write to a full buffer and sets
-``sts_overflow``, and an aligned tile discards the frame being read
-(section 4.2). The read and the write still take place, and the count
-stays at 64.
+address, or after the count has saturated at 127, when it no longer follows
+that distance and ``sts_overflow`` is already set until the next
+``dsk_align`` or flush. An occupancy of 64 is the case on a lane that runs
+64 lane words ahead of the latest lane, a lag of at least 327.7 ns and so
+beyond the limit of section 2.4, and in the first reads after an align to a
+frame whose 64 words have all been written. The regfiles' write and read
+clocks are gated separately, so the word that such a read returns depends on
+the corner. At 64 the write therefore counts as a write to a full buffer and
+sets ``sts_overflow``, and an aligned tile discards the frame being read
+(section 4.2). The read and the write still take place, and the count stays
+at 64.
 
 3.6 Resets of the partition
 ---------------------------
@@ -595,9 +597,11 @@ Case                                          Outcome
 APB commit and crossbar read of one group     The crossbar reads first; the commit takes the
                                               next cycle with no read. The group uses the old
                                               or the new entry whole, never a mix.
-Deskew read and write of one address          Only at occupancy 64. The write sets
-                                              ``sts_overflow``, so an aligned tile discards the
-                                              frame being read (section 3.5).
+Deskew read and write of one address          Only at occupancy 64, or after the count has
+                                              saturated, when ``sts_overflow`` is already set.
+                                              At 64 the write sets ``sts_overflow``, so an
+                                              aligned tile discards the frame being read
+                                              (section 3.5).
 Align in the cycle of a marker                The align uses the starts recorded before that
                                               cycle, and the marker is recorded after it
                                               (section 3.5).
