@@ -377,8 +377,9 @@ planned does not exist yet.
        cycle, so an aligned tile discards the frame being read (3.5). The
        regfile model returns the new word for a read that meets a write of
        its own address.
-     - The partition bench's test=collide, which fails at commit a358ea1;
-       the model test test_deskew_read_write_full
+     - The partition bench's test=collide and the closing part of the tile
+       bench's test=map, which both fail at commit a358ea1; the model test
+       test_deskew_read_write_full
    * - PG-5
      - Section 4.6 named commit beaf800 as the last RTL change, although
        release 1.1 changes the RTL.

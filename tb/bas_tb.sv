@@ -137,6 +137,19 @@ module bas_tb;
   localparam int          ALIGN_TRIES      = 10;
   localparam real         ALIGN_FROM       = 27.0;
 
+  // Tries for a read of word 0 in the cycle that writes word 0 of the next
+  // frame. Try t leaves COLLIDE_FIRST + t lane words of the aligned frame in
+  // every elastic buffer ahead of the next marker. Fewer than two words
+  // cannot be left, since word 63 may share its PHY word with the CRC block,
+  // and more than eight would fill the elastic buffer.
+  localparam int          COLLIDE_TRIES    = 6;
+  localparam int          COLLIDE_FIRST    = 2;
+
+  // Entries that wait in the elastic buffer through a stop of the core clock
+  // are written from the fifth edge after the restart, since the first edge
+  // samples the settled pointer (interface specification, section 3.4)
+  localparam int          RESTART_TO_ENTRY = 5;
+
   // ==============================================================
   // Run settings
   // ==============================================================
@@ -2516,6 +2529,157 @@ module bas_tb;
                      lost_from, ALIGN_TRIES));
   endtask
 
+  // The lanes stop `words` lane words before the end of frame seq and the
+  // core clock stops. Every lane then sends the rest of seq, the next AM and
+  // word 0 of seq + 1 into its elastic buffer, and the enable is written.
+  // After the restart the core takes the enable at a fixed edge and aligns
+  // to seq while the waiting entries are written one a cycle, so every lane
+  // holds seq whole at an occupancy of 64, and each further word waiting
+  // moves the write of word 0 of seq + 1 one cycle later against the read
+  // of word 0 of seq. When seq is delivered, STROBE_MARGIN gives the release
+  // edge of its word 0.
+  task automatic collide_try(int words, output int seq, output bit margin_read, output int release_cycles);
+    real         held_from;
+    real         restart;
+    int          started;
+    logic [31:0] margin;
+    logic [31:0] losses_before;
+    logic [31:0] losses_after;
+    write_ok(REG_CTRL, 32'h0);
+    pulse_strobe();
+    core_cycles(400);
+    read_ok(REG_ALIGN_LOSSES, losses_before);
+
+    // A delivered seq fills its bank only after the 64 reads from the
+    // restart, later than the strobe window allows for a frame right behind
+    // seq + 1, so none follows in the try
+    seq = first_unsent() + 1;
+    expect_kind[seq]     = EXPECT_MAY;
+    expect_kind[seq + 1] = EXPECT_MUST;
+    strobe_first = seq;
+    strobe_last  = seq + 1;
+    last_frame   = seq + 1;
+    strobes_done = 1'b0;
+    strobe_run   = 1'b1;
+
+    // The block aligner keeps the last PHY word it took, so words + 3 PHY
+    // words bring in the rest of seq, the CRC and idle blocks, the next AM
+    // and word 0 of seq + 1, and the EB holds words + 2 entries
+    hold_lanes(seq, 130 - 2 * words);
+    held_from = $realtime;
+    wait_ns(80.0);
+    core_hold = 1'b1;
+    wait_ns(2.0 * core_period);
+    for (int i = 0; i < LANES; i++)
+      rx_allow[i] = words + 3;
+    for (int i = 0; i < LANES; i++)
+      wait (rx_allow[i] == 0);
+    wait_ns(20.0 * lane_period_max());
+
+    // Enable while stopped, restart once the request waits at the core
+    started = apb_started;
+    fork
+      write_ok(REG_CTRL, 32'h1);
+      begin
+        wait (apb_started != started);
+        repeat (6)
+          @(posedge apb_pclk);
+        core_hold = 1'b0;
+        @(posedge core_clk);
+        restart     = $realtime;
+        enable_time = restart;
+      end
+    join
+    core_cycles(20);
+    release_lanes(seq, held_from, words + 3);
+
+    // Release edge of word 0 from the unload of seq
+    margin_read    = 1'b0;
+    release_cycles = 0;
+    wait (strobed[seq]);
+    core_cycles(20);
+    if (word_index != 0) begin
+      read_ok(REG_MARGIN, margin);
+      release_cycles = int'((last_strobe_time - restart) / core_period) - int'(margin[15:0]) - RELEASE_TO_FULL - 4 * 63;
+      margin_read    = 1'b1;
+    end
+    drain();
+
+    // The frame is delivered whole or discarded with one exit
+    read_ok(REG_ALIGN_LOSSES, losses_after);
+    if (delivered[seq] && losses_after != losses_before)
+      fail($sformatf("frame %0d with %0d words waiting was delivered, and ALIGN_LOSSES rose by %0d",
+                     seq, words, losses_after - losses_before));
+    if (!delivered[seq] && losses_after - losses_before != 32'd1)
+      fail($sformatf("frame %0d with %0d words waiting was not delivered, and ALIGN_LOSSES rose by %0d, expected 1",
+                     seq, words, losses_after - losses_before));
+    expect_register(REG_STATUS, 32'h1F, 32'h1, $sformatf("STATUS after frame %0d", seq + 1));
+  endtask
+
+  // A frame read ahead of the write of the next frame's word 0 is delivered,
+  // and one read in the cycle of that write or after it is discarded. The
+  // read of word 0 comes one edge after its release (tile specification,
+  // section 1.3) at a fixed edge from the restart, and word 0 of the next
+  // frame is written RESTART_TO_ENTRY + words + 1 edges after the restart,
+  // so the frames must be lost up to the try in which the two meet and
+  // delivered from the next.
+  task automatic run_collide();
+    int    seq            [COLLIDE_TRIES];
+    bit    margin_read    [COLLIDE_TRIES];
+    int    release_cycles [COLLIDE_TRIES];
+    int    first_delivered;
+    int    release_first;
+    int    meet;
+    string outcome;
+    for (int t = 0; t < COLLIDE_TRIES; t++)
+      collide_try(COLLIDE_FIRST + t, seq[t], margin_read[t], release_cycles[t]);
+    strobe_first = seq[0];
+    check_delivery();
+    check_counters(0, -1, 0);
+
+    // Release edge of word 0, the same in every delivered try
+    first_delivered = COLLIDE_TRIES;
+    release_first   = 0;
+    for (int t = 0; t < COLLIDE_TRIES; t++) begin
+      outcome = "not delivered";
+      if (delivered[seq[t]])
+        outcome = $sformatf("delivered, word 0 released %0d cycles after the restart", release_cycles[t]);
+      $display("NOTE frame %0d: %0d words of it waiting ahead of the next marker, %s",
+               seq[t], COLLIDE_FIRST + t, outcome);
+      if (delivered[seq[t]] && !margin_read[t])
+        fail($sformatf("frame %0d was delivered but its strobe started no unload", seq[t]));
+      if (delivered[seq[t]] && first_delivered == COLLIDE_TRIES) begin
+        first_delivered = t;
+        release_first   = release_cycles[t];
+      end
+      if (delivered[seq[t]] && release_cycles[t] != release_first)
+        fail($sformatf("word 0 of frame %0d released %0d cycles after the restart, %0d in the first delivered try",
+                       seq[t], release_cycles[t], release_first));
+    end
+    if (first_delivered == COLLIDE_TRIES) begin
+      fail($sformatf("none of the %0d frames aligned with words waiting was delivered", COLLIDE_TRIES));
+      return;
+    end
+
+    // The try whose read meets the write, and the outcome of each try
+    meet = release_first - RESTART_TO_ENTRY - COLLIDE_FIRST;
+    if (meet < 0 || meet >= COLLIDE_TRIES - 1) begin
+      fail($sformatf("bench timing: word 0 released %0d cycles after the restart meets the next word 0 with %0d words waiting, outside %0d to %0d",
+                     release_first, release_first - RESTART_TO_ENTRY, COLLIDE_FIRST, COLLIDE_FIRST + COLLIDE_TRIES - 2));
+      return;
+    end
+    for (int t = 0; t < COLLIDE_TRIES; t++) begin
+      if (t <= meet && delivered[seq[t]])
+        fail($sformatf("frame %0d was delivered with %0d words waiting, although its read of word 0 came %s the write of word 0 of frame %0d",
+                       seq[t], COLLIDE_FIRST + t, t == meet ? "in the cycle of" : "after", seq[t] + 1));
+      if (t > meet && !delivered[seq[t]])
+        fail($sformatf("frame %0d was not delivered with %0d words waiting, although its read of word 0 came %0d cycles ahead of the write of word 0 of frame %0d",
+                       seq[t], COLLIDE_FIRST + t, t - meet, seq[t] + 1));
+    end
+    $display("NOTE the read of word 0 of frame %0d met the write of word 0 of frame %0d, with %0d words waiting",
+             seq[meet], seq[meet] + 1, COLLIDE_FIRST + meet);
+  endtask
+
   // ==============================================================
   // Main sequence
   // ==============================================================
@@ -2681,7 +2845,10 @@ module bas_tb;
       "skew":         run_skew();
       "ppm":          run_ppm();
       "errors":       run_errors();
-      "map":          run_map();
+      "map": begin
+        run_map();
+        run_collide();
+      end
       "backpressure": run_backpressure();
       "strobe":       run_strobe();
       "reset_core":   run_reset_core();

@@ -136,7 +136,10 @@ The partition pins of the top's core clock tree now also meet the plan's
 350 ps and 20 ps, and the slew into every partition data input meets the
 views' 80 ps (repeater stage, run top-r10; formerly `bas_top_partition_slew`).
 In this build a deskew read that meets the write of its own address no
-longer delivers its word (partition bench `collide`, design review PG-4),
+longer delivers its word (partition bench `collide`, and the tile bench's
+`map` run, which ends with six tries that move the read of an aligned
+frame's word 0 against the write of the next frame's word 0; design
+review PG-4),
 and the tree stage's lead of the partition sinks keeps every sink within
 the specification's 100 ps (run top-r12).
 
@@ -185,10 +188,7 @@ loss of block lock inside a frame. A bad header ends AM lock on its own
 block, so the line is reached only when block lock falls on the PHY word
 after one that ends with an AM, which no run sends. The four-state
 simulation of a netlist shows `scan_out` unknown in functional mode after
-reset, since chains end on flops without reset. The read and write of
-one deskew address in one cycle is aimed at by the partition bench alone
-(`collide`), which does not count at a release; no tile bench run is
-aimed at it. The flow leaves
+reset, since chains end on flops without reset. The flow leaves
 registers behind clock gates untimed in shift mode, where the kit's ICG
 view stops the clock with SE high; sign-off times them.
 
