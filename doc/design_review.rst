@@ -288,16 +288,22 @@ planned does not exist yet.
        16 ps between the 24 ps window and the plan's 40 ps covers only
        1.4 standard deviations, and the routed spread can reach about 64 ps.
      - Serious
-     - No change in release 1.1. The routed spread is measured, and the
-       plan's 40 ps stays pending where it is missed.
-     - Routed clock report of run top-r6 (flow/bas_top/report_clocks.tcl)
+     - The routed tree is trimmed on the routed database, timed again
+       after each round of delay buffers with the SPEF rewritten so that
+       each edited net keeps its routed parasitics, and the whole design is
+       routed again from its guides (3.5). Before the trim (run top-r12)
+       the routed spread was 72.7 ps at SS.
+     - Routed clock report of run top-r13 (flow/bas_top/report_clocks.tcl
+       and the flat routed report): 32.9 ps at SS, 30.2 ps at TT, 30.5 ps
+       at FF; trim log lines FLW-0771 to FLW-0773
    * - CR-3
      - The balance works at SS only. If each delay buffer is d ps short at
        FF, FF skew grows by about 5d ps where five are stacked.
      - Serious
      - Delay buffers are LVT like the rest of the tree, so they scale with
-       it. No FF step in release 1.1.
-     - Routed clock report of run top-r6 at FF
+       it. No FF step; the routed trim also works at SS only.
+     - Routed clock report of run top-r6 at FF, and of run top-r13 at FF
+       (30.5 ps over the top's own sinks, against 32.9 ps at SS)
    * - CR-4
      - It is not stated whether the partition pins are sinks of the
        balance. As sinks they would look 200 ps early and take ten delay

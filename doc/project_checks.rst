@@ -97,8 +97,8 @@ changed to make a check fail.
        expected", "55,301 connected drivers without parasitics", "7
        partitions linked, 8 expected", "u_lane0 has no cells",
        "parasitics at ss for one level only"
-     - Not passed yet. Routed top and partition: core_clk -6.9 ps setup
-       at SS and -2.2 ps hold at FF (section 3)
+     - Final top of run top-r13 with the final partition of run lane-r8:
+       core_clk setup +16.3 ps at SS, hold +8.7 ps at FF on apb_pclk
    * - targets-lane
      - Partition database
      - SLVT at most 28% of logic cells, utilization 52% +/- 2% of the
@@ -140,8 +140,8 @@ changed to make a check fail.
        sinks within 40 ps, partition pins at most 350 ps within 20 ps
      - The partition's SPEF
      - Error "a SPEF of 'bas_lane', not of bas_top"
-     - Not passed yet. Routed top: top sinks 404.8 to 566.4 ps at slow, skew
-       161.7 ps (u_map1 SRAM clock pin latest)
+     - Final top of run top-r13: top's own sinks 486.4 to 519.3 ps at SS
+       (32.9 ps apart), partition pins 19.0 ps apart, every sink 60.2 ps
 
 The scripts behind the last two rows are flow/common/report_clocks.tcl and
 flow/common/report_gray.tcl for the partition, and
@@ -159,24 +159,25 @@ captures. With a routed database the target extracts the SPEF itself. A
 placed database gives no SPEF, and the run then uses ideal clocks and no
 parasitics.
 
-The routed top and partition gave the worst slacks below, in ps. A lane
-row gives the worst of the eight lane clocks, which agreed to within 0.3 ps
-in func mode and 200 ps in shift mode.
+The final databases of runs top-r13 and lane-r8 gave the worst slacks
+below, in ps. A lane row gives the worst of the eight lane clocks, which
+agreed to within 6.8 ps in func mode and 282 ps in shift mode. Every
+figure is positive.
 
 =============  ======  ==========  =========  ===========  ==========
 Clock          Corner  Func setup  Func hold  Shift setup  Shift hold
 =============  ======  ==========  =========  ===========  ==========
-apb_pclk       SS          3652.8       18.2       3777.4        44.3
-apb_pclk       FF          4085.3        3.4       4169.7        16.9
-core_clk       SS            -6.9       12.0       8995.9        37.2
-core_clk       FF           163.8       -2.2       9170.7        -2.2
-lane0 to 7     SS          3257.3       38.7       7212.7        38.7
-lane0 to 7     FF          3228.5       10.9       7410.4        12.0
+apb_pclk       SS          3594.9       29.4       3799.8        53.2
+apb_pclk       FF          4029.0        8.7       4196.1        21.4
+core_clk       SS            16.3       27.4       9018.9        37.7
+core_clk       FF           199.5       11.8       9202.5        13.8
+lane0 to 7     SS          3229.6       37.3       7136.5        37.3
+lane0 to 7     FF          3214.7       13.0       7400.6        13.0
 =============  ======  ==========  =========  ===========  ==========
 
-The core clock's setup miss ends at u_tx_port count_q[1], and its hold miss
-at the address pin addr_in[7] of the frame bank SRAM u_bank_b_high, both in
-the top's own logic.
+The core clock's worst setup path ends at u_tx_port tx_data[214], and its
+worst hold at FF at u_benes_net second_settings_q[94], both in the top's
+own logic.
 
 The same paths inside one partition were timed flat and with the partition
 alone (its netlist, its SPEF and constraints/bas_lane.sdc, with the same
@@ -241,32 +242,26 @@ It now makes the folder first.
 5 Misses on the current data
 ============================
 
-These are results of the checks on the final databases of runs lane-r8
-and top-r12, run as the steps of ``make signoff SIGNOFF_ARGS=--record``
-in parts with the flow of the commit that records run top-r12 (run
-record top-r12), not faults in them. Every other check of section 2
-passed on those databases: four-state on the RTL and on both netlists,
-scan shift through both partition chains and all 20 chains of the top,
-rtl-cosim-lane, targets-lane (utilization 51.7%), targets-top, the
-partition's clock report (core_clk 150.3 to 184.3 ps at SS from its pin),
-flat timing in both modes (core_clk setup +11.2 ps at SS, hold +8.6 ps at
-FF on apb_pclk, in func mode), and the routed reports of both levels at
-every corner (``runs/lane-r8-clocks.txt``, ``runs/lane-r8-gray.txt``,
-``runs/top-r12-clocks.txt``, ``runs/top-r12-gray.txt``).
+The checks were run on the final databases of runs lane-r8 and top-r13
+as the steps of ``make signoff SIGNOFF_ARGS=--record``, in parts, with
+the flow of the commit that records run top-r13 (run record top-r13).
+None missed: four-state on the RTL and on both netlists, scan shift
+through both partition chains and all 20 chains of the top,
+rtl-cosim-lane, targets-lane (utilization 51.7%), targets-top (SLVT
+0.1%), both clock reports (the partition's core_clk 150.3 to 184.3 ps at
+SS from its pin; the top's own sinks 32.9 ps at SS, 30.2 ps at TT and
+30.5 ps at FF, the partition pins 327.1 to 346.1 ps at SS, 19.0 ps
+apart), flat timing in both modes (core_clk setup +16.3 ps at SS, hold
++8.7 ps at FF on apb_pclk, in func mode), and the routed reports of both
+levels at every corner (``runs/lane-r8-clocks.txt``,
+``runs/lane-r8-gray.txt``, ``runs/top-r13-clocks.txt``,
+``runs/top-r13-gray.txt``). The partition's database is run lane-r8's,
+and its routed reports are those of that run.
 
-===============================  ==============================================
-Check                            Miss
-===============================  ==============================================
-top-clock-report                 skew over the top's own core_clk sinks 72.7 ps
-                                 at SS, 57.3 ps at TT and 51.1 ps at FF,
-                                 against the plan's 40 ps (run top-r12); the
-                                 partition pins (327.2 to 344.0 ps at SS,
-                                 16.8 ps apart) and every sink are within
-                                 their limits
-===============================  ==============================================
-
-On run top-r11, the same design without the tree's 15 ps lead, the top's
-routed report failed the specification's 100 ps over every sink at SS
+On run top-r12, without the routed clock trim, the top's clock report
+missed the plan's 40 ps over the top's own sinks (72.7 ps at SS). On run
+top-r11, the same design without the tree's 15 ps lead, the top's routed
+report failed the specification's 100 ps over every sink at SS
 (108.2 ps), which is why that run is no result.
 
 6 Not covered

@@ -268,29 +268,31 @@ Routed, run top-r6's ungated register tree still came out 29.8 ps earlier
 on average than the placement model, and global route's estimate read
 each sink 21.5 to 56.2 ps later than the routed tree with no fixed offset
 by subtree, so no stage before detailed routing can place the last delays.
-The routed tree is therefore trimmed once, on the routed database with its
-extracted parasitics, timed at SS without derates as the clock reports
-time it (flow/bas_top/clock_trim.tcl). A leaf whose sinks start earlier
-than a window 34 ps wide ending at the latest top sink gets LVT BUFx2
-delay buffers at the input of its leaf buffer (or at the sink's own clock
-pin where its net also feeds clock cells), as many as bring the leaf's
-mean nearest the window's centre without its latest sink passing the
-window's end, each counted at 20 ps. A partition pin earlier than a window
-16 ps wide ending at the latest pin gets buffers at the input of the trunk
-buffer that drives it alone, by the same rule. The windows are 6 ps and
-4 ps inside the plan's 40 ps and 20 ps for the rounding of one buffer
-(18.5 to 20.5 ps at SS in run top-r6's balance chains). Delay is only
-added, so the latest sink and the latest pin stay where they are. The new
-buffers are legalized with every other cell fixed, only the changed nets
-are routed again, and the Vt swap ECO then runs on the trimmed database.
-This trim was tried in run top-r7 and its detailed route stopped with a
-flop pin left without an access point, so it is not in the flow; the
-section describes the attempt, and the 40 ps over the top's own sinks
-stays open. A scratch run on run top-r8's routed database added one free
-site beside each new buffer and took up the wires of each net whose pin
-lost its access point before routing again; its outcome is in run record
-top-r8. In run top-r12 the top's own sinks spread 72.7 ps at SS without the
-trim (run record top-r12).
+The routed tree is therefore trimmed after the repeater stage, on the
+routed database with its extracted parasitics, timed at SS without derates
+as the clock reports time it (flow/bas_top/clock_trim.tcl). The top's
+sinks are grouped by the input of the leaf buffer that drives them, or by
+their own clock pin where their net also feeds clock cells. A group whose
+earliest sink lies more than 30 ps before the latest top sink gets LVT
+BUFx2 delay buffers at that point, as many as bring its mean nearest the
+centre of the 30 ps window without its latest sink passing the latest top
+sink. The design is timed again after each round, and each buffer counts
+at the mean delay of the last round's buffers (20 ps before the first),
+for at most three rounds. An edited net keeps only part of its
+annotation, and the timer then reads it without its wires, so for each
+round the extracted SPEF is rewritten with the buffer next to each point
+in the point's place on the routed net. The new buffers are legalized
+with one free site either side and every other cell held, the whole
+design is routed again from its guides, and the Vt swap ECO then runs on
+the trimmed database. The 10 ps between the window and the plan's 40 ps
+is left for that route, which moves every clock wire a little. The
+partition pins are not trimmed. Release 1.1's trim, which counted each
+buffer at 20 ps and routed only the changed nets, stopped with a flop pin
+left without an access point in run top-r7 and ended with 489 routing
+violations on a copy of run top-r8's database (run record top-r8). In run
+top-r13 the trim took the top's own sinks from 72.7 ps to 30.0 ps at SS
+on the routed wires, and the new route left them 32.9 ps apart (run
+record top-r13).
 
 After the subtree balance, the register tree is set against the trunk to
 the partitions on their mean arrivals with placement wires, the mean
@@ -302,7 +304,9 @@ partition sink, so the routed gap between the two means goes straight into
 the skew over every sink. Routed, the gap came out about 8 ps (run top-r10)
 and 24.4 ps (run top-r11) later than the tree's, and in run top-r11, set to
 no lead, every sink spread 108.2 ps at SS. With the 15 ps lead, run top-r12
-reads 72.7 ps (run record top-r12).
+reads 72.7 ps (run record top-r12). The routed trim moves only early top
+sinks later, and run top-r13 reads 54.0 ps, from the earliest partition
+sink (465.3 ps) to the latest top register (519.3 ps).
 
 3.6 Repair margins
 ------------------
@@ -389,13 +393,16 @@ detailed route (flow/bas_top/partition_repeat.tcl). It times the routed
 database with its extracted parasitics, puts a BUFx6f ahead of each
 partition data input over 70 ps (10 ps under the limit), 80% of the way
 from the net's driver to the pin, and routes the whole design again in
-detail from its guides; the Vt swap ECO then runs on those wires. A route
-over the old wires kept some 400 spacing violations at untouched nets and
-stopped with DRT-1231 (run record top-r10). In run top-r10 the stage
-buffered both dsk_align pins that were over 70 ps (u_lane7 and u_lane3).
-In runs top-r11 and top-r12 no input was over 70 ps, the stage left the
-routed database as it was, and the slowest partition input is 63.0 ps at
-SS (u_lane3/dsk_rd_en, run top-r12).
+detail from its guides. A route over the old wires kept some 400 spacing
+violations at untouched nets and stopped with DRT-1231 (run record
+top-r10). The clock trim of section 3.5 then routes the whole design
+again, and the Vt swap ECO runs on its wires. The repeater stage judges
+the wires before the trim's route, so its 10 ps under the limit also
+covers that route. In run top-r10 the stage buffered both dsk_align pins
+that were over 70 ps (u_lane7 and u_lane3). In runs top-r11 to top-r13
+no input was over 70 ps and the stage left the routed database as it
+was. After the trim's route the slowest partition input is 66.4 ps at SS
+in sign-off's timing (u_lane3/dsk_rd_en, run top-r13).
 
 The two clock pins (core_clk and lane_clk, marked as clocks in the view)
 carry no such limit: their arcs are the view's clock tree path, not a
@@ -725,17 +732,17 @@ gave it, as named in the run table.
 Figure                             Limit          Plan            Measured (run)
 =================================  =============  ==============  =======================================
 Partition utilization              52%            52.2%           52.0% routed (lane-r4); 60.1% on the earlier outline (lane-r2)
-Die outline                        2.5:1          592 x 236.8 µm  544.428 x 217.890 µm (top-r12)
-Core clock insertion, any sink     590 ps         550 ps          518.3 ps at SS (top-r12, flat)
-Core clock skew                    100 ps         40 + 40 + 20    72.7 ps at SS (top-r12, flat)
-Core clock skew, top's own sinks   40 ps (plan)   40 ps           72.7 ps at SS, 51.1 ps at FF (top-r12), open
+Die outline                        2.5:1          592 x 236.8 µm  544.428 x 217.890 µm (top-r13)
+Core clock insertion, any sink     590 ps         550 ps          519.3 ps at SS (top-r13, flat)
+Core clock skew                    100 ps         40 + 40 + 20    54.0 ps at SS (top-r13, flat)
+Core clock skew, top's own sinks   40 ps (plan)   40 ps           32.9 ps at SS, 30.5 ps at FF (top-r13)
 Lane insertion, rx\_ registers     280 ps         280 ps          181.8 ps at SS (lane-r8)
 Lane insertion and skew            350 / 80 ps    350 / 80 ps     188.3 / 17.0 ps at SS (lane-r8)
 Gray bus delay and spread          800 / 250 ps   800 / 250 ps    94.8 / 8.9 ps at SS (lane-r8)
 rx\_ hold margin at SS and FF      0 ps           25 ps           +103.2 ps SS, +176.7 ps FF (lane-r2)
 Deskew release                     one cycle      610 ps          +367 ps slack, placed (top-p1)
 Static IR drop, partition          0.5%           0.5%            0.16% VDD, 0.15% VSS (lane-r8)
-Static IR drop, top                1.5%           1.5%            0.80% VDD, 0.66% VSS (top-r12)
+Static IR drop, top                1.5%           1.5%            0.80% VDD, 0.66% VSS (top-r13)
 Deskew occupancy at 250 ns skew    64 words       49 words        no loss at 250 ns (test=skew, RTL)
 Merge to last frame-bank write     9 cycles       8 cycles        8 cycles (RTL)
 frame_cycles, test=throughput      256            256             256 (test=throughput, RTL)

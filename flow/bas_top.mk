@@ -31,7 +31,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) TOP_LANE_GDS=$(TOP_LANE_GDS) \
            DONT_USE_CELLS='$(TOP_DONT_USE)' NUM_CORES=$(TOP_CORES)
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-route top-repeat top-eco top-final \
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-route top-repeat top-trim top-eco top-final \
         top-place-timing top-clock-report top-final-views top-signoff top-clean
 
 # ------------------------------------------------------------------
@@ -96,8 +96,9 @@ TOP_CTS_INPUTS   = $(TOP_WORK)/place.sum $(call TOP_SECTION,cts) \
                    $(addprefix $(TOP_FLOW)/,cts_pre.tcl cts_post.tcl partition_hold.tcl) $(TOP_COMMON)/vt_swap.tcl
 TOP_ROUTE_INPUTS = $(TOP_WORK)/cts.sum $(call TOP_SECTION,route) $(addprefix $(TOP_FLOW)/,grt_pre.tcl grt_post.tcl partition_hold.tcl) \
                    $(TOP_COMMON)/vt_swap.tcl
-TOP_REPEAT_INPUTS = $(TOP_WORK)/route.sum $(TOP_COMMON)/eco_extract.tcl $(TOP_FLOW)/partition_repeat.tcl
-TOP_ECO_INPUTS   = $(TOP_WORK)/repeat.sum $(TOP_COMMON)/eco_extract.tcl $(TOP_COMMON)/eco.tcl
+TOP_REPEAT_INPUTS = $(TOP_WORK)/route.sum $(TOP_COMMON)/eco_extract.tcl $(TOP_FLOW)/partition_repeat.tcl $(TOP_COMMON)/reroute.tcl
+TOP_TRIM_INPUTS  = $(TOP_WORK)/repeat.sum $(TOP_COMMON)/eco_extract.tcl $(TOP_FLOW)/clock_trim.tcl $(TOP_COMMON)/reroute.tcl
+TOP_ECO_INPUTS   = $(TOP_WORK)/trim.sum $(TOP_COMMON)/eco_extract.tcl $(TOP_COMMON)/eco.tcl
 TOP_FINAL_INPUTS = $(TOP_WORK)/eco.sum $(TOP_FLOW)/layer_rc.tcl $(TOP_LANE_GDS)
 
 define top_sum
@@ -135,7 +136,10 @@ $(TOP_WORK)/route.sum: $(TOP_WORK)/cts.sum top-force top-config
 $(TOP_WORK)/repeat.sum: $(TOP_WORK)/route.sum top-force
 	$(call top_sum,$@,$(TOP_REPEAT_INPUTS),$(TOP_REPEAT_ARGS))
 
-$(TOP_WORK)/eco.sum: $(TOP_WORK)/repeat.sum top-force
+$(TOP_WORK)/trim.sum: $(TOP_WORK)/repeat.sum top-force
+	$(call top_sum,$@,$(TOP_TRIM_INPUTS),$(TOP_TRIM_ARGS))
+
+$(TOP_WORK)/eco.sum: $(TOP_WORK)/trim.sum top-force
 	$(call top_sum,$@,$(TOP_ECO_INPUTS),$(TOP_ECO_ARGS))
 
 $(TOP_WORK)/final.sum: $(TOP_WORK)/eco.sum top-force
@@ -199,25 +203,38 @@ $(TOP_WORK)/repeat.done: $(TOP_WORK)/route.done $(TOP_WORK)/repeat.sum
 	test -s $(TOP_RESULT)/5_4_repeat.odb
 	touch $@
 
+# Routed trim of the top's own core clock sinks (flow/bas_top/clock_trim.tcl)
+# to the plan's 40 ps: sinks more than TRIM_WINDOW ps before the latest
+# get LVT delay buffers, and the whole design is routed again from its
+# guides. The trim times one corner, SS, where the spread is widest.
+TOP_TRIM_ARGS = TRIM_BUFFER=BUFx2_ASAP7_75t_L TRIM_STEP=20 TRIM_WINDOW=30 TRIM_ROUNDS=3 TRIM_ROUTE_RETRIES=3 \
+                CORNERS=slow
+
+$(TOP_WORK)/trim.done: $(TOP_WORK)/repeat.done $(TOP_WORK)/trim.sum
+	rm -f $(TOP_RESULT)/5_5_trim.odb $(TOP_RESULT)/trim.spef $(TOP_RESULT)/trim_timed.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_trim_extract \
+	  ECO_ODB=$(TOP_RESULT)/5_4_repeat.odb ECO_SPEF=$(TOP_RESULT)/trim.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/clock_trim.tcl RUN_LOG_NAME_STEM=5_5_trim \
+	  TRIM_ODB=$(TOP_RESULT)/5_4_repeat.odb TRIM_SPEF=$(TOP_RESULT)/trim.spef \
+	  TRIM_TIMED_SPEF=$(TOP_RESULT)/trim_timed.spef TRIM_OUT=$(TOP_RESULT)/5_5_trim.odb $(TOP_TRIM_ARGS)
+	test -s $(TOP_RESULT)/5_5_trim.odb
+	touch $@
+
 # Vt swap ECO on the routed database, with sign-off's slew limit of
-# 320 ps. The ECO result (5_5_eco.odb) becomes 5_route.odb, which
+# 320 ps. The ECO result (5_6_eco.odb) becomes 5_route.odb, which
 # the finish steps read. Hold paths within 15 ps count as missing: this
 # timer read hold within 0.7 ps of sign-off at FF on run top-r5 and up to
 # 12.0 ps better at SS, and a Benes path 14 ps better in run top-r1.
-# The routed clock trim (flow/bas_top/clock_trim.tcl) is not in this
-# stage: in run top-r7 its detailed route stopped with DRT-1231, a flop
-# pin left without an access point after 487 delay buffers were
-# legalized among fixed cells (run record top-r7).
 TOP_ECO_ARGS = ECO_SETUP_KEEP=50 ECO_HOLD_MARGIN=15 ECO_HOLD_KEEP=20 ECO_MAX_SLEW=320
 
-$(TOP_WORK)/eco.done: $(TOP_WORK)/repeat.done $(TOP_WORK)/eco.sum
-	rm -f $(TOP_RESULT)/5_5_eco.odb $(TOP_RESULT)/eco.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract \
-	  ECO_ODB=$(TOP_RESULT)/5_4_repeat.odb ECO_SPEF=$(TOP_RESULT)/eco.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
-	  ECO_ODB=$(TOP_RESULT)/5_4_repeat.odb ECO_SPEF=$(TOP_RESULT)/eco.spef ECO_OUT=$(TOP_RESULT)/5_5_eco.odb \
+$(TOP_WORK)/eco.done: $(TOP_WORK)/trim.done $(TOP_WORK)/eco.sum
+	rm -f $(TOP_RESULT)/5_6_eco.odb $(TOP_RESULT)/eco.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract \
+	  ECO_ODB=$(TOP_RESULT)/5_5_trim.odb ECO_SPEF=$(TOP_RESULT)/eco.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_6_eco \
+	  ECO_ODB=$(TOP_RESULT)/5_5_trim.odb ECO_SPEF=$(TOP_RESULT)/eco.spef ECO_OUT=$(TOP_RESULT)/5_6_eco.odb \
 	  $(TOP_ECO_ARGS)
-	cp $(TOP_RESULT)/5_5_eco.odb $(TOP_RESULT)/5_route.odb
+	cp $(TOP_RESULT)/5_6_eco.odb $(TOP_RESULT)/5_route.odb
 	touch $@
 
 # Final database, netlist, SPEF and GDS with the partition's GDS merged
@@ -234,6 +251,7 @@ top-place:     $(TOP_WORK)/place.done
 top-cts:       $(TOP_WORK)/cts.done
 top-route:     $(TOP_WORK)/route.done
 top-repeat:    $(TOP_WORK)/repeat.done
+top-trim:      $(TOP_WORK)/trim.done
 top-eco:       $(TOP_WORK)/eco.done
 top-final:     $(TOP_WORK)/final.done
 

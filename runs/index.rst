@@ -333,3 +333,17 @@ A dash means the stage did not produce the figure.
      - 0 (router); sign-off drc passes
      - 3,981.7
      - top-r12.rst
+   * - top-r13
+     - 3f10686 RTL, flow of the commit with this record, on lane-r8's
+       views and top-r12's routed database; steps of make signoff
+       SIGNOFF_ARGS=--record
+     - bas_top
+     - final, with the routed clock trim (304 delay buffers, whole design
+       routed again); SIGNOFF PASS (30 checks); the top's own sinks
+       32.9 ps at SS (plan 40), every sink 54.0 ps flat
+     - +12.5 / 0 (sign-off, SS)
+     - +8.9 (FF)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 4,003.8
+     - top-r13.rst

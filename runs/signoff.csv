@@ -18,16 +18,16 @@ bas_lane,wire_length_um,73174.7
 bas_top,bench_frame_cycles,256
 bas_top,bench_traffic_end_ns,9787
 bas_top,bench_traffic_start_ns,5419
-bas_top,cell_area_um2,3981.67
+bas_top,cell_area_um2,4003.83
 bas_top,core_area_um2,116983
 bas_top,die_area_um2,118625
 bas_top,excepted_endpoints,3906
 bas_top,exceptions,20
-bas_top,hold_slack_ns,0.008686
+bas_top,hold_slack_ns,0.008852
 bas_top,max_delays_ns,1.8
 bas_top,period_ns,1
-bas_top,power_mw,103.285
-bas_top,setup_slack_ns,0.015541
+bas_top,power_mw,103.486
+bas_top,setup_slack_ns,0.01249
 bas_top,synth_cells,20413
 bas_top,timed_endpoints,24079
-bas_top,wire_length_um,341899
+bas_top,wire_length_um,342240

@@ -3,33 +3,38 @@
 # ------------------------------------------------------------------
 
 # The subtree balance after the tree (cts_post.tcl) works on the placement
-# wire model. Routed, run top-r6's ungated register tree came out 29.8 ps
-# earlier on average than that model while the gated trees moved by
-# -19.1 to +4.4 ps, and the top's own sinks spread 63.8 ps at SS against
-# the plan's 40 ps. Global route's estimate read each sink 21.5 to 56.2 ps
-# later than the routed tree, with no fixed offset by subtree, so no
-# earlier stage can place the last delays.
+# wire model. Routed, the ungated register tree comes out earlier than the
+# gated trees (run top-r12: top sinks 445.7 to 518.3 ps at SS), and global
+# route's estimate reads each sink 21.5 to 56.2 ps later than the routed
+# tree with no fixed offset by subtree (run top-r6), so no earlier stage
+# can place the last delays.
 #
 # This stage times the routed database with its extracted parasitics at
-# SS, without derates, as the clock reports do, and adds LVT delay buffers
-# where the routed tree came out early:
+# SS, without derates, as the clock reports do. Top sinks are grouped by
+# the point where delay goes in: the input of the leaf buffer that drives
+# them, or the sink's own clock pin where its net also feeds clock cells.
+# A group whose earliest sink lies more than TRIM_WINDOW ps before the
+# latest top sink gets LVT delay buffers (TRIM_BUFFER) at its point, as
+# many as bring its mean nearest the window's centre without its latest
+# member passing the latest sink. Delay is only added, so the latest sink
+# stays where it is.
 #
-# - top sinks: a sink earlier than the window TRIM_TOP_WINDOW ps wide that
-#   ends at the latest top sink gets buffers at the input of the leaf
-#   buffer that drives it, or at its own clock pin where its net also
-#   feeds clock cells, as many as bring the leaf's mean nearest the
-#   window's centre, without any of its sinks passing the window's end;
-# - partition pins: a pin earlier than the window TRIM_PIN_WINDOW ps wide
-#   that ends at the latest pin gets buffers at the input of the trunk
-#   buffer that drives it alone, by the same rule.
+# The design is timed again after each of at most TRIM_ROUNDS rounds, and
+# each buffer counts at the mean delay of the last round's buffers
+# (TRIM_STEP ps before the first). An edited net loses part of its
+# annotation, and the timer then reads it without wires: in a probe on run
+# top-r12's database a leaf came out 26 ps earlier with a buffer added.
+# The SPEF is therefore rewritten so that the buffer placed at a point
+# takes the point's pin on the routed net, and the short nets between the
+# buffers stay without parasitics.
 #
-# Delay is only added, so the latest sink and the latest pin stay where
-# they are. Each buffer is counted at TRIM_STEP ps. The buffers are
-# legalized with every other cell fixed, the changed nets are routed again
-# from global route, and the fill is put back. TRIM_ODB, TRIM_SPEF and
-# TRIM_OUT name the routed database, its extracted SPEF and the result.
+# The buffers are legalized with every other cell held, and the whole
+# design is routed again from its guides (reroute.tcl). TRIM_ODB,
+# TRIM_SPEF and TRIM_OUT name the routed database, its extracted SPEF and
+# the result; TRIM_TIMED_SPEF is the rewritten SPEF.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_COMMON)/reroute.tcl
 set_thread_count $::env(NUM_CORES)
 read_db $::env(TRIM_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -42,16 +47,17 @@ unset_timing_derate
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
-set dbu    [$block getDbUnitsPerMicron]
 set master [$db findMaster $::env(TRIM_BUFFER)]
 if {$master eq "NULL"} {
   error "clock_trim.tcl: no master $::env(TRIM_BUFFER)"
 }
-set step       $::env(TRIM_STEP)
-set top_window $::env(TRIM_TOP_WINDOW)
-set pin_window $::env(TRIM_PIN_WINDOW)
+set window $::env(TRIM_WINDOW)
+set step   $::env(TRIM_STEP)
 
-# Arrival at SS, the slowest corner, as the latest over the loaded corners
+# ------------------------------------------------------------------
+# Routed arrivals
+# ------------------------------------------------------------------
+
 proc rise {pin} {
   set value [get_property $pin arrival_max_rise]
   if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
@@ -84,61 +90,44 @@ proc leaf_net {net} {
   return 1
 }
 
-# Top sinks grouped by the point where delay goes in: the leaf buffer's
-# input, or the sink's own clock pin
-set groups {}
-foreach pin [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "is_clock==1"] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] eq "bas_lane"} {
-    continue
+# {key {point {arrival ...}}} of the top's core clock sinks. A sink behind
+# a trim buffer keeps its own pin as the point.
+proc top_groups {} {
+  set points   {}
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "is_clock==1"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "bas_lane"} {
+      continue
+    }
+    set iterm  [sta::sta_to_db_pin $pin]
+    set net    [$iterm getNet]
+    set driver [driver_of $net]
+    set point  $iterm
+    if {$driver ne "" && ![string match clktrim_* [[$driver getInst] getName]]
+        && [leaf_net $net] && [[$driver getInst] findITerm A] ne "NULL"} {
+      set point [[$driver getInst] findITerm A]
+    }
+    set key [[$point getInst] getName]/[[$point getMTerm] getName]
+    dict set points $key $point
+    dict lappend arrivals $key [rise $pin]
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  set driver [driver_of $net]
-  if {$driver ne "" && [leaf_net $net] && [[$driver getInst] findITerm A] ne "NULL"} {
-    set point [[$driver getInst] findITerm A]
-    set key [[$driver getInst] getName]/A
-  } else {
-    set point $iterm
-    set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set groups {}
+  dict for {key point} $points {
+    dict set groups $key [list $point [dict get $arrivals $key]]
   }
-  dict lappend groups $key [list [rise $pin] $point]
+  return $groups
 }
 
-set top_high -1e9
-set top_low  1e9
-dict for {key items} $groups {
-  foreach item $items {
-    set top_high [expr {max($top_high, [lindex $item 0])}]
-    set top_low  [expr {min($top_low, [lindex $item 0])}]
+proc spread {groups} {
+  set all {}
+  dict for {key group} $groups {
+    lappend all {*}[lindex $group 1]
   }
+  return [list [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
 }
-
-# Partition pins, each fed alone by a trunk buffer
-set pins {}
-set pin_high -1e9
-set pin_low  1e9
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "bas_lane"} {
-    continue
-  }
-  set iterm [$inst findITerm core_clk]
-  set net [$iterm getNet]
-  set driver [driver_of $net]
-  if {$driver eq "" || [llength [$net getITerms]] != 2} {
-    error "clock_trim.tcl: [$inst getName]/core_clk is not fed alone by a buffer"
-  }
-  # The pin's own arrival is that of the partition's first clock cells,
-  # as the clock reports take it; the buffer's output stands in here.
-  set arrival [rise [get_pins [[$driver getInst] getName]/Y]]
-  lappend pins [list [$inst getName] $arrival [[$driver getInst] findITerm A]]
-  set pin_high [expr {max($pin_high, $arrival)}]
-  set pin_low  [expr {min($pin_low, $arrival)}]
-}
-utl::info FLW 771 [format "routed at SS: top sinks %.1f to %.1f ps (%.1f apart), partition pins %.1f to %.1f ps (%.1f apart)" \
-  $top_low $top_high [expr {$top_high - $top_low}] $pin_low $pin_high [expr {$pin_high - $pin_low}]]
 
 # Buffers that bring a group's mean nearest the window's centre, none
-# taking its latest member past the window's end
+# taking its latest member past the latest sink
 proc trim_count {arrivals high window step} {
   set first [tcl::mathfunc::min {*}$arrivals]
   set last  [tcl::mathfunc::max {*}$arrivals]
@@ -146,31 +135,71 @@ proc trim_count {arrivals high window step} {
     return 0
   }
   set mean  [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-  set count [expr {max(0, int(round(($high - $window / 2.0 - $mean) / $step)))}]
+  set count [expr {max(1, int(round(($high - $window / 2.0 - $mean) / $step)))}]
   while {$count > 0 && $last + $count * $step > $high} {
     incr count -1
   }
   return $count
 }
 
-set plan {}
-dict for {key items} $groups {
-  set count [trim_count [lmap item $items {lindex $item 0}] $top_high $top_window $step]
-  if {$count} {
-    lappend plan [list [lindex $items 0 1] $count $key]
+# ------------------------------------------------------------------
+# SPEF with the buffers in the points' places
+# ------------------------------------------------------------------
+
+set channel [open $::env(TRIM_SPEF)]
+set spef [read $channel]
+close $channel
+set map_at [string first "*NAME_MAP\n" $spef]
+if {$map_at < 0} {
+  error "clock_trim.tcl: no name map in $::env(TRIM_SPEF)"
+}
+set map_end [string first "\n\n" $spef $map_at]
+set spef_names {}
+foreach line [split [string range $spef $map_at $map_end] \n] {
+  if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+    dict set spef_names [string map {\\ {}} $name] $index
   }
 }
-foreach entry $pins {
-  lassign $entry name arrival point
-  set count [trim_count [list $arrival] $pin_high $pin_window $step]
-  if {$count} {
-    lappend plan [list $point $count $name/core_clk]
+set spef_next  [expr {[tcl::mathfunc::max {*}[dict values $spef_names]] + 1}]
+set spef_pairs {}
+set spef_added ""
+
+proc spef_stand_in {point inst_name} {
+  global spef_names spef_next spef_pairs spef_added
+  set name [string map {\\ {}} [[$point getInst] getName]]
+  if {![dict exists $spef_names $name]} {
+    error "clock_trim.tcl: [[$point getInst] getName] is not in the SPEF's name map"
+  }
+  lappend spef_pairs "*[dict get $spef_names $name]:[[$point getMTerm] getName] " "*$spef_next:A "
+  append spef_added "*$spef_next $inst_name\n"
+  incr spef_next
+}
+
+proc spef_read {} {
+  global spef map_at spef_pairs spef_added
+  set at [expr {$map_at + [string length "*NAME_MAP\n"]}]
+  set channel [open $::env(TRIM_TIMED_SPEF) w]
+  puts -nonewline $channel [string map $spef_pairs \
+    [string range $spef 0 [expr {$at - 1}]]$spef_added[string range $spef $at end]]
+  close $channel
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(TRIM_TIMED_SPEF)
   }
 }
 
 # ------------------------------------------------------------------
-# Edits
+# Trim rounds
 # ------------------------------------------------------------------
+
+set groups [top_groups]
+lassign [spread $groups] low high
+utl::info FLW 771 [format "routed at SS: top sinks %.1f to %.1f ps (%.1f apart)" $low $high [expr {$high - $low}]]
+
+# The script is OpenROAD's main script, where return is an error
+if {$high - $low <= $window} {
+  orfs_write_db $::env(TRIM_OUT)
+  exit 0
+}
 
 # Fill comes out, and every cell but the new buffers is held in place
 remove_fillers
@@ -184,38 +213,75 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-set added 0
+set added   0
 set changed {}
-foreach entry $plan {
-  lassign $entry point count key
-  set net [$point getNet]
-  lappend changed $net
-  lassign [$point getAvgXY] found x y
-  set input $point
-  for {set index 0} {$index < $count} {incr index} {
-    set name clktrim_$added
-    set inst [odb::dbInst_create $block $master $name]
-    set core [$block getCoreArea]
-    set left   [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
-    set bottom [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2))}]
-    $inst setLocation $left $bottom
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    set parent [$input getNet]
-    $input disconnect
-    $input connect $output
-    [$inst findITerm A] connect $parent
-    [$inst findITerm Y] connect $output
-    lappend changed $output
-    set input [$inst findITerm A]
-    incr added
+set trim_nets {}
+set trims   {}
+for {set round 1} {$round <= $::env(TRIM_ROUNDS) && $high - $low > $window} {incr round} {
+  set round_buffers {}
+  dict for {key group} $groups {
+    lassign $group point arrivals
+    set count [trim_count $arrivals $high $window $step]
+    if {!$count} {
+      continue
+    }
+    dict incr trims $key $count
+
+    # Each new buffer goes between the point and its net, so the last one
+    # made drives the point's old net
+    set first_on_net [expr {[lsearch -exact $trim_nets [[$point getNet] getName]] < 0}]
+    lassign [$point getAvgXY] found x y
+    set input $point
+    for {set index 0} {$index < $count} {incr index} {
+      set name clktrim_$added
+      set inst [odb::dbInst_create $block $master $name]
+      set core [$block getCoreArea]
+      set left   [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
+      set bottom [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2))}]
+      $inst setLocation $left $bottom
+      $inst setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_out]
+      $output setSigType CLOCK
+      set parent [$input getNet]
+      $input disconnect
+      $input connect $output
+      [$inst findITerm A] connect $parent
+      [$inst findITerm Y] connect $output
+      lappend changed $parent $output
+      lappend trim_nets ${name}_out
+      lappend round_buffers $name
+      set input [$inst findITerm A]
+      incr added
+    }
+    if {$first_on_net} {
+      spef_stand_in $point [[$input getInst] getName]
+    }
   }
+  if {![llength $round_buffers]} {
+    break
+  }
+  spef_read
+
+  set delays [lmap name $round_buffers {
+    expr {[rise [get_pins $name/Y]] - [rise [get_pins $name/A]]}
+  }]
+  set step [expr {[tcl::mathop::+ {*}$delays] / double([llength $delays])}]
+  set groups [top_groups]
+  lassign [spread $groups] low high
+  utl::info FLW 772 [format "round %d: %d delay buffers at %.1f ps each, top sinks %.1f to %.1f ps (%.1f apart)" \
+    $round [llength $round_buffers] $step $low $high [expr {$high - $low}]]
 }
-utl::info FLW 772 "[llength $plan] trims, $added delay buffers ($::env(TRIM_BUFFER), $step ps each at SS)"
-foreach entry $plan {
-  lassign $entry point count key
-  utl::info FLW 773 "  $key: $count"
+utl::info FLW 773 "[dict size $trims] points trimmed with $added delay buffers ($::env(TRIM_BUFFER))"
+dict for {key count} $trims {
+  utl::info FLW 774 "  $key: $count"
+}
+
+# ------------------------------------------------------------------
+# Legalization and route
+# ------------------------------------------------------------------
+
+if {!$added} {
+  error "clock_trim.tcl: no group could take a delay buffer"
 }
 
 # One free site either side of each new buffer, so that the flops it is
@@ -236,58 +302,12 @@ foreach net [lsort -unique $changed] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_trim.rpt
 
-set arguments {}
-foreach {variable flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
-                         VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
-  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-    lappend arguments $flag $::env($variable)
-  }
-}
-# A detailed route on a routed database can stop with DRT-1231 (a pin
-# without an access point) on a net that the edit did not touch. The
-# wires of each such pin's net are taken up as well, and the route is run
-# again, at most TRIM_ROUTE_RETRIES times; a fourth stop fails the stage.
-set retries [expr {[info exists ::env(TRIM_ROUTE_RETRIES)] ? $::env(TRIM_ROUTE_RETRIES) : 3}]
-# The error's text reaches only the log, so the route's messages are
-# also written to a file of their own and read from there.
-set route_log $::env(REPORTS_DIR)/5_trim_route.log
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_trim_drc.rpt -verbose 1 {*}$arguments} message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
-  set channel [open $route_log]
-  set text [read $channel]
-  close $channel
-  if {$attempt >= $retries || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-    error "clock_trim.tcl: detailed route stopped ($message)"
-  }
-  # The message may escape the brackets of a flattened name, the database not
-  set slash [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "clock_trim.tcl: no instance for the pin $pin_name in: $message"
-  }
-  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-  if {$net eq "NULL"} {
-    error "clock_trim.tcl: no net on the pin $pin_name in: $message"
-  }
-  utl::warn FLW 774 "detailed route stopped at $pin_name, the wires of [$net getName] taken up, route run again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -start_incremental
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_trim_$attempt.rpt
-}
+reroute_from_guides 5_5_trim $::env(TRIM_ROUTE_RETRIES)
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+if {![design_is_routed]} {
+  error "clock_trim.tcl: unrouted nets after the trim's route"
+}
 orfs_write_db $::env(TRIM_OUT)

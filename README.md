@@ -14,36 +14,37 @@ into aperture order with an 11-stage Benes network driven from two map
 SRAMs, holds each frame in a double frame bank of four SRAMs, and unloads it
 on the shot strobe to the plate-link transmitter. An APB4 port loads the map.
 
-<img src="runs/top-r12.png" alt="bas_top final GDS: eight partitions in a row along the south edge, six SRAMs along the north edge" width="600">
+<img src="runs/top-r13.png" alt="bas_top final GDS: eight partitions in a row along the south edge, six SRAMs along the north edge" width="600">
 
 *bas_top final GDS with the eight partitions merged and the M8 and M9 mesh
-hidden (run top-r12).*
+hidden (run top-r13).*
 
-**Current state: both levels are signed off** (runs lane-r8 and top-r12;
-RTL of commit 3f10686, flow of the commit that added the run record
-`runs/top-r12.rst`). A read and a write of one deskew address in one
-cycle, which happens at an occupancy of 64 after an align to a frame
-whose 64 words are all written, could deliver that frame with the next
-frame's word 0 on a lane and a good verdict, since the regfiles' read and
-write clocks are gated apart and the macro may return either word. Such a
-write now overflows, so the tile discards the frame and counts the loss
-in `ALIGN_LOSSES`; the partition bench's `collide` run fails at commit
-a358ea1 and passes now (design review PG-4). Both levels were laid out
-again from synthesis in an empty build folder. The first top build (run
-top-r11) failed the specification's 100 ps of core clock skew over every
-sink at SS (108.2 ps, partitions flat), because the routed trunk to the
-partitions came out 24.4 ps later against the top's register tree than
-the tree stage had set it. The tree stage now gives the partition sinks a
-15 ps lead (`TOP_BALANCE_LEAD`), and run top-r12 reads 72.7 ps. The steps
-of `make signoff`, run in parts on one set of databases with
-`SIGNOFF_ARGS=--record`, gave **`SIGNOFF PASS bas_lane`** (29 checks) and
-**`SIGNOFF PASS bas_top`** (30 checks), with top setup +15.5 ps at SS and
-hold +8.7 ps at FF (`runs/top-r12-signoff.txt`). The top's own core clock
-sinks still spread 72.7 ps at SS against the plan's 40 ps
-(`bas_top_clocks`), which the flow's clock report fails and sign-off does
-not judge, so `make signoff` still ends with an error status. No release
-was cut from this build: `signoff run --release` was not run, and an open
-pending row fails it.
+**Current state: both levels are signed off, and every target of the
+specification and every budget of the plan is met** (runs lane-r8 and top-r13; RTL of
+commit 3f10686, tile bench of commit ef62c8b, flow of the commit that
+added the run record `runs/top-r13.rst`). The top's routed core clock tree
+is now trimmed in the flow (`flow/bas_top/clock_trim.tcl`, tile
+specification, section 3.5): on the routed database with its extracted
+parasitics, 304 LVT delay buffers at 193 leaf points took the top's own
+sinks from 72.7 ps to 30.0 ps at SS, and after the whole design was
+routed again from its guides the flat routed report reads 32.9 ps at SS,
+30.2 ps at TT and 30.5 ps at FF against the plan's 40 ps. This closes
+`bas_top_clocks`, and no pending row is left (`signoff/pending` is
+removed). The partition is run
+lane-r8's, unchanged. The steps of `make signoff`, run in parts on one set
+of databases with `SIGNOFF_ARGS=--record`, gave **`SIGNOFF PASS
+bas_lane`** (29 checks) and **`SIGNOFF PASS bas_top`** (30 checks), with
+top setup +12.5 ps at SS and hold +8.9 ps at FF
+(`runs/top-r13-signoff.txt`). The hold-cell aim of release 1.1 is still
+missed (4,364 against 3,351). No release was cut from this build yet:
+`signoff run --release` was not run on it.
+
+**Run top-r12** (commit a5bf45e) was signed off at both levels with the
+top's own sinks at 72.7 ps, before the trim. It mended a read and a write
+of one deskew address in one cycle, which could deliver a frame with the
+next frame's word 0 on a lane and a good verdict: such a write now
+overflows, so the tile discards the frame and counts the loss in
+`ALIGN_LOSSES` (design review PG-4).
 
 **Release 1.1, second build** (commit 1674114, runs lane-r6 and top-r8)
 was signed off at both levels with the release bars inside a second `make
@@ -68,22 +69,22 @@ clone beside the lock with an empty build folder that took 2 h 39 min on
 
 The table compares the specification's targets with the measured figures
 of both releases and of the current build. The current figures come from
-runs lane-r8 and top-r12 (RTL of commit 3f10686, flow of the commit that
-records run top-r12), release 1.1's second build from runs lane-r6 and
+runs lane-r8 and top-r13 (RTL of commit 3f10686, flow of the commit that
+records run top-r13), release 1.1's second build from runs lane-r6 and
 top-r8 (commit 1674114), and release 1.0's from runs lane-r3 and top-r5
 (commit 5cb3f39), as listed in the run table.
 
-| Target | Limit | Release 1.0 | Release 1.1 (top-r8) | Current (top-r12) | State |
+| Target | Limit | Release 1.0 | Release 1.1 (top-r8) | Current (top-r13) | State |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz | partition +18.0 ps; top +28.5 ps | partition +15.1 ps; top +17.5 ps | partition +11.8 ps; top +15.5 ps | met |
-| Hold at SS, TT and FF | 0 ps | partition +7.4 ps; top +4.5 ps (FF) | partition +10.3 ps; top +3.3 ps (FF), +13.0 ps (TT), +22.5 ps (SS) | partition +13.0 ps (FF); top +8.7 ps (FF), +20.0 ps (TT), +26.8 ps (SS) | met |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz | partition +18.0 ps; top +28.5 ps | partition +15.1 ps; top +17.5 ps | partition +11.8 ps; top +12.5 ps | met |
+| Hold at SS, TT and FF | 0 ps | partition +7.4 ps; top +4.5 ps (FF) | partition +10.3 ps; top +3.3 ps (FF), +13.0 ps (TT), +22.5 ps (SS) | partition +13.0 ps (FF); top +8.9 ps (FF), +20.0 ps (TT), +27.4 ps (SS) | met |
 | Data slew, clock slew at TT, port registers from the mean arrival | 320 ps, 60 ps, 50 ps | met at both levels | met at both levels | met at both levels | met |
-| Slew into partition data inputs (tile specification, section 3.7) | 80 ps | none set | met | 63.0 ps at `u_lane3/dsk_rd_en` at SS (run top-r9: 82.2 ps at `u_lane7/dsk_align`) | met |
-| Flat timing across the hierarchy (project check) | 0 ps | +11.3 ps | +4.1 ps setup at SS, +3.3 ps hold at FF | +11.2 ps setup at SS, +8.6 ps hold at FF | met |
-| Core clock insertion, every sink | 590 ps | 507.9 ps at SS, partitions flat | 560.5 ps at SS, partitions flat | 518.3 ps at SS, partitions flat | met |
-| Core clock skew, every sink | 100 ps | 76.9 ps SS, 73.1 ps TT, 75.9 ps FF, partitions flat | 97.6 ps SS, 91.6 ps TT, 85.6 ps FF | 72.7 ps SS, 66.7 ps TT, 67.0 ps FF (`runs/top-r12-clocks.txt`; run top-r11: 108.2 ps SS) | met |
-| Top's own core clock sinks (plan) | 40 ps | 54.0 ps SS, 53.9 ps TT, 66.0 ps FF (RVT and SLVT clock cells) | 86.3 ps SS, 71.9 ps TT, 62.2 ps FF (LVT only) | 72.7 ps SS, 57.3 ps TT, 51.1 ps FF (LVT only) | open, pending `bas_top_clocks` |
-| Partition core clock pins (plan) | 350 ps, 20 ps apart | 331.5 to 347.4 ps, 15.9 ps apart | 372.4 to 392.6 ps, 20.2 ps apart at SS | 327.2 to 344.0 ps, 16.8 ps apart at SS (14.2 TT, 12.5 FF) | met |
+| Slew into partition data inputs (tile specification, section 3.7) | 80 ps | none set | met | 66.4 ps at `u_lane3/dsk_rd_en` at SS, sign-off (run top-r9: 82.2 ps at `u_lane7/dsk_align`) | met |
+| Flat timing across the hierarchy (project check) | 0 ps | +11.3 ps | +4.1 ps setup at SS, +3.3 ps hold at FF | +16.3 ps setup at SS, +8.7 ps hold at FF | met |
+| Core clock insertion, every sink | 590 ps | 507.9 ps at SS, partitions flat | 560.5 ps at SS, partitions flat | 519.3 ps at SS, partitions flat | met |
+| Core clock skew, every sink | 100 ps | 76.9 ps SS, 73.1 ps TT, 75.9 ps FF, partitions flat | 97.6 ps SS, 91.6 ps TT, 85.6 ps FF | 54.0 ps SS, 51.1 ps TT, 50.3 ps FF (`runs/top-r13-clocks.txt`; run top-r11: 108.2 ps SS) | met |
+| Top's own core clock sinks (plan) | 40 ps | 54.0 ps SS, 53.9 ps TT, 66.0 ps FF (RVT and SLVT clock cells) | 86.3 ps SS, 71.9 ps TT, 62.2 ps FF (LVT only) | 32.9 ps SS, 30.2 ps TT, 30.5 ps FF (LVT only, routed trim; run top-r12: 72.7 ps SS) | met |
+| Partition core clock pins (plan) | 350 ps, 20 ps apart | 331.5 to 347.4 ps, 15.9 ps apart | 372.4 to 392.6 ps, 20.2 ps apart at SS | 327.1 to 346.1 ps, 19.0 ps apart at SS (16.1 TT, 14.2 FF) | met |
 | Partition core clock share (plan) | 200 ps | 179.0 to 199.4 ps at SS | 180.2 ps at SS from the partition pin | 184.3 ps at SS from the partition pin | met |
 | Lane clock insertion, skew | 350 ps, 80 ps | 242.2 ps, 35.0 ps at SS | 227.2 ps, 20.8 ps at SS | 188.3 ps, 17.0 ps at SS | met |
 | rx\_ capture insertion | 280 ps | 216.0 ps at SS | 216.7 ps at SS | 181.8 ps at SS | met |
@@ -94,10 +95,10 @@ top-r8 (commit 1674114), and release 1.0's from runs lane-r3 and top-r5
 | Outline | 5,300 to 5,650 µm² partition; 115,000 to 122,500 µm² top | 5,454 µm²; 118,625 µm² | unchanged | unchanged | met |
 | SLVT share | 28% of cells | partition 1.0%, top 1.1% | partition 0.8%, top 0.1% | partition 0.9%, top 0.1% | met |
 | Static IR drop | 0.5% partition, 1.5% top | 0.42% / 0.40%; 1.08% / 1.37% | 0.16% / 0.15%; 0.70% / 0.60% | 0.16% / 0.15%; 0.80% / 0.66% | met |
-| Power at TT, workload (aim of release 1.1) | partition 10.0 mW, tile 135 mW | 16.86 mW; 193.0 mW | 7.40 mW; 103.4 mW | 7.40 mW; 103.3 mW | met |
-| Top cell area (aim of release 1.1) | below 4,151.2 µm² | 4,151.2 µm² | 4,003.3 µm² | 3,981.7 µm² | met |
+| Power at TT, workload (aim of release 1.1) | partition 10.0 mW, tile 135 mW | 16.86 mW; 193.0 mW | 7.40 mW; 103.4 mW | 7.40 mW; 103.5 mW | met |
+| Top cell area (aim of release 1.1) | below 4,151.2 µm² | 4,151.2 µm² | 4,003.3 µm² | 4,003.8 µm² | met |
 | Top hold cells (aim of release 1.1) | at most 3,351 | 6,703 | 4,553 | 4,364 | open, missed |
-| Clock cells of the top outside LVT | none (specification) | 141 of 696 | 0 of 972 | 0 of 941 | met |
+| Clock cells of the top outside LVT | none (specification) | 141 of 696 | 0 of 972 | 0 of 1,245 | met |
 
 Hold cells are counted by name in the final databases
 (`flow/common/hold_census.tcl`). Release 1.0's records gave 5,566 for the
@@ -143,33 +144,27 @@ review PG-4),
 and the tree stage's lead of the partition sinks keeps every sink within
 the specification's 100 ps (run top-r12).
 
-Open, in `signoff/pending`:
+Closed in run top-r13: `bas_top_clocks`, the plan's 40 ps over the top's
+own core clock sinks, now 32.9 ps at SS, 30.2 ps at TT and 30.5 ps at FF
+(flat routed report). Four attempts had missed it: release 1.0's clock
+ECO with RVT and SLVT clock cells (54.0 ps at SS), the subtree balance on
+the placement wire model (63.8 ps at SS in run top-r6), and a routed trim
+that counted each buffer at 20 ps and routed only the changed nets, whose
+detailed route stopped with DRT-1231 in run top-r7 and ended with 489
+violations on a copy of run top-r8's database. The trim in the flow times
+the design again after each round of buffers, with the SPEF rewritten so
+that each edited net keeps its routed parasitics, and routes the whole
+design again from its guides (run record top-r13).
 
-- `bas_top_clocks`: the plan's 40 ps over the top's own core clock sinks
-  (72.7 ps at SS, 57.3 ps at TT, 51.1 ps at FF in run top-r12). Best
-  figures: release 1.0's 54.0 ps at SS with RVT and SLVT clock cells,
-  which the specification no longer allows, and with LVT only run top-r6's
-  63.8 ps at SS and run top-r10's 49.4 and 48.2 ps at TT and FF. Four
-  attempts were made: release 1.0's clock ECO, the subtree balance on the
-  placement wire model (the routed ungated tree then comes out earlier
-  than the gated trees), and a routed trim with LVT delay buffers, run in
-  top-r7 (its detailed route stopped with DRT-1231) and again on a copy
-  of run top-r8's routed database with pin padding and route retries
-  (`flow/bas_top/clock_trim.tcl`, which ended with 489 routing violations
-  and read 47.8 ps at SS, so it is no result and is not in the flow; the
-  script stays in the tree and runs at commit 9ecf536 on a copy of run
-  top-r8's routed database).
-  Run top-r10's repeater stage routed clean only once the whole design
-  was routed again from its guides; the trim has not been tried that way.
-  Every sink meets the specification's 100 ps (72.7 ps at SS) and 590 ps
-  (518.3 ps at SS).
+Open in `signoff/pending`: nothing; the file is removed.
 
-Aims of release 1.1 that were missed without a pending row, since no
-check measures them: the top's hold cells (4,364 in run top-r12, 5,024 in runs top-r9 and
-top-r10, 4,553 in run top-r8, against at most 3,351; the scan chains took 4,601 of release
-1.0's 6,703, all within 17 ps of the hold limit at FF), and `make signoff`
-ending with status 0 (the flow's clock report in it fails the plan's
-40 ps). A `make signoff` from an empty build folder fails
+Aims of release 1.1 that are missed without a pending row, since no
+check measures them: the top's hold cells (4,364 in runs top-r12 and
+top-r13, 5,024 in runs top-r9 and top-r10, 4,553 in run top-r8, against
+at most 3,351; the scan chains took 4,601 of release 1.0's 6,703, all
+within 17 ps of the hold limit at FF). `make signoff` was not run as one
+command on this build; its steps were run in parts, and the flow's clock
+reports in it pass. A `make signoff` from an empty build folder fails
 `rebuilt` as it must, because views are committed from the build that
 makes them.
 
@@ -227,13 +222,13 @@ Ravellin-BAS integration notes).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `lane/` the partition, `top/` the top, `lib/` wrappers, `macro_models/` SRAM models with the LEF pins |
-| `tb/` | Self-checking top-level testbench, the partition bench and the pending list |
+| `tb/` | Self-checking top-level testbench and the partition bench |
 | `model/` | Python reference model and the test-case generator |
 | `tests/` | Committed test cases, the Gray pointer unit test and the project's own checks |
 | `constraints/` | SDC of both levels, both modes |
 | `flow/` | ORFS configuration and the project's own hooks by level, shared scripts, floorplan check, hand-off and report targets |
 | `views/` | Abstracts and timing views handed to integration, and the black-box PHY view |
-| `signoff/` | Sign-off configuration, locked limits and pending list |
+| `signoff/` | Sign-off configuration and locked limits; a pending list stands here while an item is open |
 | `designs/` | Design descriptions for the sign-off command |
 | `doc/` | Specification, interface specification, integration notes, project checks, design review |
 | `runs/` | Run table, run records and routed reports |
