@@ -141,14 +141,24 @@ clock cells. Scan shift through all 20 chains, the four-state simulation
 of both netlists, the targets (SLVT 0.1%) and flat timing in both modes
 pass.
 
+Release 1.2
+===========
+
+After the commit that records this run (ec21352), ``make signoff
+SIGNOFF_ARGS=--release`` ran once more with every stage current. It
+ended with status 0 in 67 minutes: SIGNOFF PASS bas_lane (30 checks) and
+SIGNOFF PASS bas_top (31 checks) with the release bars, which compare
+the figures with ``runs/signoff.csv``, and every project check and routed
+report passed. The console output of both sign-offs is in
+``runs/release-1.2-bas_lane.txt`` and ``runs/release-1.2-bas_top.txt``.
+
 Not run or not met
 ==================
 
 - The hold-cell aim of release 1.1 (at most 3,351) is still missed with
   4,364; the trim adds no hold cells and took none away.
-- ``make signoff`` was not run as one command from an empty build folder
-  on this commit; its steps were run as listed above, from run top-r12's
-  routed database on.
+- ``make signoff`` was not run from an empty build folder on this
+  build; the stages were built from run top-r12's routed database on.
 - The partition's routed reports and its layout were not made again; its
   databases are run lane-r8's.
 - The trim works at SS only, and at TT and FF its buffers scale with the

@@ -36,8 +36,14 @@ of databases with `SIGNOFF_ARGS=--record`, gave **`SIGNOFF PASS
 bas_lane`** (29 checks) and **`SIGNOFF PASS bas_top`** (30 checks), with
 top setup +12.5 ps at SS and hold +8.9 ps at FF
 (`runs/top-r13-signoff.txt`). The hold-cell aim of release 1.1 is still
-missed (4,364 against 3,351). No release was cut from this build yet:
-`signoff run --release` was not run on it.
+missed (4,364 against 3,351).
+
+**Release 1.2** is this build (commit ec21352, runs lane-r8 and top-r13).
+`make signoff SIGNOFF_ARGS=--release`, run once more with every stage
+current, ended with status 0 in 67 minutes: **`SIGNOFF PASS bas_lane`**
+(30 checks) and **`SIGNOFF PASS bas_top`** (31 checks) with the release
+bars, and the project's own checks and routed reports passed
+(`runs/release-1.2-bas_lane.txt`, `runs/release-1.2-bas_top.txt`).
 
 **Run top-r12** (commit a5bf45e) was signed off at both levels with the
 top's own sinks at 72.7 ps, before the trim. It mended a read and a write
@@ -68,13 +74,13 @@ clone beside the lock with an empty build folder that took 2 h 39 min on
 ## Targets and results
 
 The table compares the specification's targets with the measured figures
-of both releases and of the current build. The current figures come from
-runs lane-r8 and top-r13 (RTL of commit 3f10686, flow of the commit that
+of the earlier releases and of the current build, release 1.2. The current
+figures come from runs lane-r8 and top-r13 (RTL of commit 3f10686, flow of the commit that
 records run top-r13), release 1.1's second build from runs lane-r6 and
 top-r8 (commit 1674114), and release 1.0's from runs lane-r3 and top-r5
 (commit 5cb3f39), as listed in the run table.
 
-| Target | Limit | Release 1.0 | Release 1.1 (top-r8) | Current (top-r13) | State |
+| Target | Limit | Release 1.0 | Release 1.1 (top-r8) | Release 1.2, current (top-r13) | State |
 |---|---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 1.0 GHz | partition +18.0 ps; top +28.5 ps | partition +15.1 ps; top +17.5 ps | partition +11.8 ps; top +12.5 ps | met |
 | Hold at SS, TT and FF | 0 ps | partition +7.4 ps; top +4.5 ps (FF) | partition +10.3 ps; top +3.3 ps (FF), +13.0 ps (TT), +22.5 ps (SS) | partition +13.0 ps (FF); top +8.9 ps (FF), +20.0 ps (TT), +27.4 ps (SS) | met |
@@ -162,9 +168,9 @@ Aims of release 1.1 that are missed without a pending row, since no
 check measures them: the top's hold cells (4,364 in runs top-r12 and
 top-r13, 5,024 in runs top-r9 and top-r10, 4,553 in run top-r8, against
 at most 3,351; the scan chains took 4,601 of release 1.0's 6,703, all
-within 17 ps of the hold limit at FF). `make signoff` was not run as one
-command on this build; its steps were run in parts, and the flow's clock
-reports in it pass. A `make signoff` from an empty build folder fails
+within 17 ps of the hold limit at FF). `make signoff` ran as one command on
+this build only with every stage current (release 1.2), not from an empty
+build folder. A `make signoff` from an empty build folder fails
 `rebuilt` as it must, because views are committed from the build that
 makes them.
 
